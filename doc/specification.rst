@@ -1,0 +1,394 @@
+Nolana-VNF specification
+========================
+
+Nolana-VNF fuses the visible luminance of an RGB camera with a co-sited
+near-infrared (NIR) sample into one 8-bit luminance. It estimates haze for
+every 32 x 32 block from the dark channel, turns the estimated transmission
+into a per-block NIR weight, refines the weights with a guided filter, and
+blends the two luminances in a Laplacian pyramid. The block statistics of one
+frame steer the blend of the next frame.
+
+The core is one flat hard macro, ``nolana_vnf``, in sky130hd with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` SRAMs. The pixel clock ``pix_clk`` runs
+at 86 MHz in the base revision and 90 MHz in the ECO revision. The register
+port runs on ``cfg_clk`` at 20 MHz, asynchronous to ``pix_clk``. The ports,
+the register map and the handshakes are given in the interface
+specification. This document defines the function bit-exactly, the frame
+timing, the memories and the physical plan. The Python reference model in
+``model/`` implements the same arithmetic.
+
+Notation
+--------
+
+All values are integers. ``a >> n`` is an arithmetic shift, so it rounds
+toward minus infinity for negative ``a``. ``clamp(v, lo, hi)`` limits ``v`` to
+the closed range. ``W`` and ``H`` are the frame width and height in pixels,
+``NX = W / 32`` and ``NY = H / 32`` the number of block columns and rows.
+
+Two helper functions are used throughout.
+
+======================  ================================================
+function                definition
+======================  ================================================
+``mulw(w, v)``          ``(w * v + 128) >> 8``, for a weight ``w`` of 0 to 255
+``div9(v)``             ``(v * 7282 + 32768) >> 16``, an approximate division by 9
+======================  ================================================
+
+Mirrored borders reflect about the edge sample without repeating it. For a
+sequence of ``n`` samples, index ``-1`` reads index ``1`` and index ``n``
+reads index ``n - 2``, except where an expand step below states otherwise.
+
+Frame format
+------------
+
+Each input beat carries R in ``s_axis_tdata[7:0]``, G in ``[15:8]``, B in
+``[23:16]`` and NIR in ``[31:24]``. TUSER marks the first beat of a frame and
+TLAST the last beat of each line. The output beat carries the fused luminance
+F in ``m_axis_tdata[7:0]``, with TUSER on the first pixel of the frame and
+TLAST on the last pixel of each line.
+
+The frame size is programmable in steps of 32 pixels, from 64 to 1280 in
+width and from 64 to 960 in height (default 1280 x 960). The ISP presents the
+beats of one line on consecutive cycles. The nominal timing is 1,433 cycles
+per line and 1,000 line periods per frame at 86 MHz. The ECO revision's
+64-frame mode gives either 1,406-cycle lines over 1,000 line periods or
+1,433-cycle lines over 981, so the core requires at least 64 cycles of
+horizontal blanking and 20 line periods of vertical blanking, and flags a
+stream that breaks either.
+
+Per-pixel values
+----------------
+
+For each input pixel the core computes
+
+==========  =================================================
+value       definition
+==========  =================================================
+``Y``       ``(77 * R + 150 * G + 29 * B + 128) >> 8`` (BT.601)
+``M``       ``min(R, G, B)``
+``N``       NIR
+``D``       ``N - Y`` (signed, -255 to 255)
+==========  =================================================
+
+Block statistics
+----------------
+
+Block ``(bx, by)`` covers pixels ``32 * bx`` to ``32 * bx + 31`` in x and
+``32 * by`` to ``32 * by + 31`` in y. The decimator reduces it to
+
+==============  ==========================================
+field           definition
+==============  ==========================================
+``min``         minimum of ``M`` over the block's 1,024 pixels
+``mean_y``      ``(sum of Y + 512) >> 10``
+``mean_n``      ``(sum of N + 512) >> 10``
+==============  ==========================================
+
+The sums are 18 bits wide. The three fields form one history word
+(``min`` in bits 23:16, ``mean_y`` in bits 15:8, ``mean_n`` in bits 7:0).
+
+Dark channel and airlight
+-------------------------
+
+The dark channel of a block is the minimum of ``min`` over its 3 x 3 block
+neighbourhood, with mirrored borders in both directions::
+
+    dark(bx, by) = min over i, j in {-1, 0, 1} of min(bx + i, by + j)
+
+The frame statistic is the ``mean_y`` of the block with the highest dark
+channel. Among blocks of equal dark channel the brightest ``mean_y`` is
+taken, so the statistic is the low byte of the largest key
+``dark * 256 + mean_y`` over the frame.
+
+The airlight ``A`` is held as a 16-bit value with 8 fraction bits. Its integer
+part ``A8 = A >> 8`` sets the transmission of the next frame. The airlight
+starts unmeasured after a pixel reset. While it is unmeasured, ``A8`` is the
+``AIRLIGHT_DEFAULT`` parameter (255 unless programmed). At the end of a frame
+without stream error:
+
+* if the airlight is unmeasured, ``A = statistic * 256`` and the airlight
+  becomes measured;
+* otherwise ``A = A + ((statistic * 256 - A) >> AIRLIGHT_SHIFT)``, where the
+  difference is signed.
+
+A frame with a stream error leaves the airlight unchanged. The frame uses the
+value of ``A8`` in force at its start of frame for all its blocks.
+
+Transmission and weight
+-----------------------
+
+Once per frame the core computes the reciprocal
+
+::
+
+    recip = 65535 / max(A8, 1)            (integer division, 16 bits)
+
+and for each block
+
+::
+
+    s  = (OMEGA * dark * recip) >> 16
+    t  = 256 - min(s, 256)                (transmission, 256 = 1.0)
+    wr = 0                                      if t >= T_HIGH
+         min(255, ((T_HIGH - t) * WEIGHT_GAIN) >> 4)   otherwise
+    wr = 0                                      if mean_n < NIR_MIN
+
+``wr`` is the raw NIR weight (255 = full NIR). It rises from 0 as the
+transmission falls below ``T_HIGH`` and reaches 255 at
+``T_HIGH - 4080 / WEIGHT_GAIN``. A block whose NIR is darker than ``NIR_MIN``
+gets no NIR, because there is no NIR illumination to use.
+
+Guided filter
+-------------
+
+The raw weights are refined by a guided filter of radius one block, with the
+block's ``mean_y`` as guide ``I`` and ``wr`` as input ``p``. All 3 x 3 sums
+use mirrored borders. The first box pass gives, for each block,
+
+::
+
+    SI   = sum of I           SP  = sum of p
+    SII  = sum of I * I       SIP = sum of I * p
+    var9 = 9 * SII - SI * SI              (0 or more)
+    cov9 = 9 * SIP - SI * SP              (signed)
+    den  = var9 + GF_EPS
+    a    = sign(cov9) * min((abs(cov9) * 256) / den, 1023)
+    b    = div9(SP * 256 - a * SI)
+
+where the division is an integer division of magnitudes and ``sign(0)`` is
+0. ``a`` is a signed 11-bit value with 8 fraction bits and ``b`` a signed
+value of 20 bits with 8 fraction bits. The second box pass gives, for each
+block,
+
+::
+
+    SA = sum of a             SB = sum of b
+    q  = div9(SA * I + SB)
+    w  = clamp((q + 128) >> 8, 0, 255)
+
+where ``I`` is the block's own guide. ``w`` is the refined weight of the
+block, and the weight map of the frame holds one ``w`` for every block.
+
+Weight map and upsampling
+-------------------------
+
+A frame blends with the weight map of the frame before it. The map is in use
+only while the map-valid flag is set (section Frame-to-frame state). When it
+is not in use, every weight of the frame is the ``DEFAULT_WEIGHT``
+parameter.
+
+With the map ``Mw`` in use, the weight at full-resolution position
+``(x, y)`` is bilinear between block centres::
+
+    fx = x - 16
+    if fx < 0:                bx0 = bx1 = 0,        ax = 0
+    elif (fx >> 5) >= NX - 1: bx0 = bx1 = NX - 1,   ax = 0
+    else:                     bx0 = fx >> 5, bx1 = bx0 + 1, ax = fx & 31
+    (by0, by1, ay likewise from y and NY)
+
+    wmap(x, y) = ( (32 - ax) * (32 - ay) * Mw[by0][bx0]
+                 + ax * (32 - ay) * Mw[by0][bx1]
+                 + (32 - ax) * ay * Mw[by1][bx0]
+                 + ax * ay * Mw[by1][bx1] + 512 ) >> 10
+
+A sample ``i, j`` of pyramid level ``k`` lies at full-resolution position
+``(i * 2^k, j * 2^k)``, so its weight is ``Wk(i, j) = wmap(i * 2^k, j * 2^k)``.
+
+Pyramid
+-------
+
+The pyramid blends the Laplacian bands of ``Y`` and ``N``. Because the bands
+are linear, it is computed on the difference ``D`` alone.
+
+Reduce takes level ``k`` (size ``w x h``) to level ``k + 1``
+(``w / 2 x h / 2``) with the [1 2 1] kernel in both directions and mirrored
+borders, rounded once::
+
+    reduce(c)(i, j) = ( sum over a, b in {-1, 0, 1} of
+                        k(a) * k(b) * c(2i + a, 2j + b) + 8 ) >> 4,
+                      k(-1) = k(1) = 1, k(0) = 2
+
+Only the top and left borders need the mirror, because ``2i + 1`` never
+passes the last sample.
+
+Expand takes a coarse image ``c`` of ``n`` columns to twice its size. For the
+expand, the sample past the last one repeats the last one (``c(n) = c(n-1)``),
+which is the mirror about the last fine sample. Between levels 1 and 0 the
+expand is bilinear, rounded once::
+
+    i = x >> 1, j = y >> 1
+    x even, y even:  c(i, j)
+    x odd,  y even:  (c(i, j) + c(i+1, j) + 1) >> 1
+    x even, y odd:   (c(i, j) + c(i, j+1) + 1) >> 1
+    x odd,  y odd:   (c(i, j) + c(i+1, j) + c(i, j+1) + c(i+1, j+1) + 2) >> 2
+
+From the top level the vertical expand repeats samples, and only the
+horizontal expand is linear::
+
+    i = x >> 1, j = y >> 1
+    x even:  c(i, j)
+    x odd:   (c(i, j) + c(i+1, j) + 1) >> 1
+
+The vertical repeat at the top keeps the latency at four lines and the
+storage within the seven pyramid SRAMs.
+
+With ``PYRAMID_LEVELS = 3`` (the top is level 2)::
+
+    B  = Y + mulw(W0, D)                              (0 to 255)
+    G1 = reduce(D)                                    (W/2 x H/2, 9-bit signed)
+    G2 = reduce(G1)                                   (W/4 x H/4, 9-bit signed)
+    R2 = mulw(W2, G2)
+    L1 = G1 - expand_top(G2)                          (10-bit signed)
+    R1 = clamp(mulw(W1, L1) + expand_top(R2), -512, 511)
+    F  = clamp(B - mulw(W0, expand_bilinear(G1)) + expand_bilinear(R1), 0, 255)
+
+With ``PYRAMID_LEVELS = 2`` (the top is level 1)::
+
+    B  = Y + mulw(W0, D)
+    G1 = reduce(D)
+    R1 = mulw(W1, G1)
+    F  = clamp(B - mulw(W0, expand_top(G1)) + expand_top(R1), 0, 255)
+
+When every weight equals ``w``, F is close to ``Y + mulw(w, D)``, the plain
+mix of the two luminances. The pyramid lets each band take the weight of its
+own scale, so that block edges of the weight map do not show in the output.
+
+Output timing and latency
+-------------------------
+
+The output is a fixed-latency copy of the input timing. The output pixel
+``(x, y)`` leaves the core ``DELAY`` cycles after the input beat ``(x, y +
+LAG)``, where ``LAG`` is 4 lines with ``PYRAMID_LEVELS = 3`` and 1 line with
+``PYRAMID_LEVELS = 2``. Output row ``4j + 3`` is the one that sets ``LAG = 4``,
+because it needs R1 of row ``2j + 2``, which needs input row ``4j + 7``.
+``DELAY`` is fixed by the pipeline (section Sizes and margins). The first
+``LAG`` input lines of a frame produce no output.
+
+The last ``LAG`` output rows are driven by flush lines. The core measures the
+line period ``P`` as the number of cycles between the first beats of the last
+two lines of the frame. Flush line ``k`` (``k = 0`` to ``LAG - 1``) starts
+``(k + 1) * P`` cycles after the first beat of the last line and has ``W``
+beats on consecutive cycles. At a constant line period the input-to-output
+latency is therefore ``LAG * P + DELAY`` cycles for every pixel. At 1,433
+cycles per line and three levels it is ``5,732 + DELAY``, within the limit of
+12 lines plus 64 cycles (17,260 cycles). A TVALID gap inside an input line is
+reproduced in the output line that it drives.
+
+Frame-to-frame state
+--------------------
+
+The pixel domain keeps three items from frame to frame:
+
+* the weight map in SRAM C, written in place by the guided filter;
+* the map-valid flag;
+* the airlight ``A`` and its measured flag.
+
+At each start of frame the frame takes the current shadow parameters. If its
+width or height differs from the previous frame's, the map-valid flag clears.
+The frame then uses the map if and only if the flag is set at that point.
+
+The map-valid flag is set at the end of a frame of the programmed size with
+no stream error whose weights used a measured airlight. It clears at a stream
+error, at a start of frame that changes the size, and at a pixel reset. The
+map-valid flag is therefore clear for the first two frames after a pixel
+reset: the first frame's map is built with an airlight that no frame has
+measured yet.
+
+A frame with a stream error still writes its map rows in place, which is why
+the error clears the flag at once.
+
+End-of-frame schedule
+---------------------
+
+The block units work on block rows. When block row ``r`` is complete (after
+input line ``32r + 31``), the decimator writes its history words and the
+block units take up, in this order: dark channel and weight of row ``r - 1``,
+the first guided-filter pass of row ``r - 2``, and the second pass and map
+write of row ``r - 3``, each only where the row exists. Rows above the first
+are mirrored, so the work of row 0 needs only rows 0 and 1.
+
+The work of one block row, at most 100 cycles per block and so 4,000 cycles
+for 40 blocks, must end before the next block row completes, which is 32 line
+periods later. At the end of the frame the mirrored bottom border releases
+the work of the last rows at once: dark channel and weight of rows ``NY - 2``
+and ``NY - 1``, first passes of rows ``NY - 3`` to ``NY - 1``, and second
+passes of rows ``NY - 4`` to ``NY - 1``. Its map writes wait until the last
+flush line has ended. The whole tail takes at most four block rows of work
+(16,000 cycles at full width) plus the wait, and ends well inside the 20 line
+periods of minimum vertical blanking. The airlight is updated at the end of
+the tail.
+
+Map order in SRAM C
+~~~~~~~~~~~~~~~~~~~
+
+Frame ``n`` reads map row ``r`` at the input side until input line
+``32r + 47``, at the pyramid levels up to a few lines later, and at the output
+side until four lines after that. Frame ``n`` writes its own row ``r`` only
+after block row ``r + 3`` is complete, at line ``32r + 127`` or later, so a
+row is never written before its last read. The last rows are written only
+after the last flush line, for the same reason. The next frame may start only
+after the tail has ended, so the map that it reads is complete.
+
+Stream errors
+-------------
+
+The input stream is checked against the frame size in force. An error sets
+its sticky bit in the ``ERRORS`` register (interface specification), marks the
+frame as failed and clears the map-valid flag.
+
+================  ====================================================  =====================================
+error             condition                                             action
+================  ====================================================  =====================================
+short line        TLAST before beat ``W - 1`` of a line                 the line ends at that beat
+long line         no TLAST on beat ``W - 1``                            beats after it up to TLAST are dropped
+early start       TUSER on a beat inside a frame                        the frame is abandoned, see below
+missing start     a beat without TUSER where a frame must start          the beat is dropped
+TVALID gap        TVALID low between the first and last beat of a line  none further
+blanking          fewer than 64 cycles from TLAST to the next line, or  for a frame start, the frame is dropped
+                  a start of frame before the previous frame's tail
+                  has ended or less than 21 line periods after the
+                  start of its last line
+================  ====================================================  =====================================
+
+An abandoned frame produces no further output beats, no flush lines and no
+block work, and leaves the airlight unchanged. A dropped frame is ignored
+whole: its beats are dropped without further errors until a TUSER beat starts
+the next frame. Until the first start of frame after a pixel reset, beats are
+dropped without error.
+
+The content and number of output beats of a failed frame are not specified.
+A failed frame has no effect on later frames except through the map-valid
+flag and the unchanged airlight.
+
+Parameters
+----------
+
+Parameters are written to staging registers on the register port and moved
+to the pixel domain as one set by a commit (interface specification). The
+pixel domain applies a transferred set at the next start of frame, and every
+unit uses the shadow set of the frame in progress until its tail has ended.
+
+Resets
+------
+
+``pix_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through a synchronizer in each domain. A reset of one domain alone returns
+that domain to its reset state and leaves the other running.
+
+While ``pix_rst_n`` is applied ``s_axis_tready`` is low, the stream state and
+the map-valid flag clear, the airlight becomes unmeasured, and the shadow
+parameters return to the register defaults. After release the pixel domain
+asks the register side for the current committed set and applies it at the
+first start of frame at which the transfer is seen. The first two frames
+after a pixel reset use ``DEFAULT_WEIGHT``.
+
+While ``cfg_rst_n`` is applied ``reg_ack`` stays low and the registers,
+including the committed set, return to their defaults. The pixel domain
+keeps its shadow parameters, its map and its airlight. After release the
+register side receives the airlight and status again within the readback
+period.
+
+In ``shift`` mode (``test_mode`` and ``scan_en`` at 1) the reset synchronizers
+are bypassed so that the reset pins reach the flops directly, and the clock
+gates are forced open through their test enable. In ``func`` mode the test
+inputs are held at 0.
