@@ -98,7 +98,8 @@ address  name                  access  reset        fields
                                                     wrapping
 =======  ====================  ======  ===========  ========================================================
 
-Range rules for writes:
+Range rules for writes, applied after the bits outside the field are
+dropped:
 
 * ``FRAME_WIDTH`` and ``FRAME_HEIGHT`` ignore bits 4:0 and clamp the result to
   their range, so a write of 40 stores 64 and a write of 2000 stores 1280.

@@ -351,7 +351,11 @@ blanking          fewer than 64 cycles from TLAST to the next line, or  for a fr
 ================  ====================================================  =====================================
 
 An abandoned frame produces no further output beats, no flush lines and no
-block work, and leaves the airlight unchanged. A dropped frame is ignored
+block work, and leaves the airlight unchanged. Errors on beats that are
+dropped outside a frame (a missing start, or a start of frame during the
+previous frame's tail) set their sticky bit but leave the map-valid flag
+alone, because no map row is touched. The previous frame's tail then ends
+normally. A dropped frame is ignored
 whole: its beats are dropped without further errors until a TUSER beat starts
 the next frame. Until the first start of frame after a pixel reset, beats are
 dropped without error.

@@ -1,0 +1,115 @@
+Nolana-VNF design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who reported only faults that they could show
+with a failing case. The table keeps each finding, the fix now in the
+specification, and the test or run that covers it. A row whose cover has not
+run yet says so.
+
+The pyramid storage (3,114 of 3,584 words), its four-line latency, the SRAM
+read timing, the per-domain scan chains and the port budgets were recomputed
+in the review and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR1
+     - A row of five turned SRAMs covers 2,083 um of the 2,520 um south edge,
+       so the clock and test pins at its middle sit over an SRAM, about
+       240 um from the nearest channel mouth, with no track to reach it.
+     - high
+     - Each macro row stands 15 um inside its core edge, and that corridor is
+       kept free of cells for edge pins and outer macro pins.
+     - Floorplan check in CI (corridor and pin sides). Clock insertion delay
+       from the pin: not run yet.
+   * - DR2
+     - Turned with a short edge against the core edge, the port-1 pins
+       (addr1[6:2], csb1) of the pyramid SRAMs cannot be reached.
+     - high
+     - The same corridor.
+     - Global route without overflow and a routing check with no open: not
+       run yet.
+   * - DR3
+     - The SRAM's met4 supply bars run east to west after the turn, parallel
+       to met5, so a regular met5 grid connects none of them.
+     - medium
+     - A macro grid lays met5 straps on the bars at both ends of every macro.
+     - Supply check of the placed database in CI. Static IR drop: not run yet.
+   * - DR4
+     - The 64-frame mode at 90 MHz gives 1,406-cycle lines or 981 line
+       periods of 1,433 cycles, and function is frozen before that ECO.
+     - high
+     - Minimum blanking of 64 cycles between lines and 20 line periods
+       between frames, with block work sized to it.
+     - Testbench runs at the 1,406-cycle line and at 20 lines of vertical
+       blanking, compared with the model.
+   * - DR5
+     - With mirrored borders the work of the last block rows is released at
+       once after the last line and would run into the next frame.
+     - high
+     - At most 4,000 cycles of block work per block row, so the tail of four
+       block rows ends within the minimum blanking, with its map writes after
+       the last flush line.
+     - The minimum-blanking runs, in which every later frame matches the
+       model only if the map was complete at its start.
+   * - DR6
+     - The accumulators hold only the current block row, so a block's sums
+       are overwritten while later block rows still need them.
+     - high
+     - Each finished block is written as one word into a history ring of five
+       block rows, which is all that the block units read.
+     - Full-frame runs with a scene whose luminance differs in every block
+       row, compared with the model.
+   * - DR7
+     - A stage that reaches 95% of the 86 MHz period leaves 64 ps at 90 MHz
+       before the clock tree and routed parasitics.
+     - medium
+     - RTL and placement are targeted at 10.56 ns, 95% of 11.111 ns.
+     - Placed timing at the slow corner reported against 10.56 ns.
+   * - DR8
+     - With toggle handshakes, a reset of one domain can hide an update or
+       fake one, depending on the toggle's parity.
+     - high
+     - Four-phase handshakes that restart cleanly from each reset, and a
+       reload request from the pixel side after its reset.
+     - Testbench runs with each reset alone in mid-traffic after an odd and an
+       even number of writes, then frames checked against the model.
+   * - DR9
+     - Staging registers locked until a start of frame stall the register
+       port when no video runs, and a set can land over several frames.
+     - high
+     - Every transfer ends in two cycles, and a commit register moves the
+       whole set at once.
+     - Testbench run of register access with no video and a commit while
+       another is pending.
+   * - DR10
+     - A small frame writes only part of the map, and a following larger
+       frame would read rows that were never written.
+     - high
+     - The map-valid flag is set only by a complete frame of the programmed
+       size with no error, and clears at a start of frame that changes the
+       size.
+     - Testbench run with a frame-size change and an early start of frame.
+       Gate-level simulation from random SRAM contents: not run yet.
+   * - DR11
+     - The last map row would be rewritten while the output side still reads
+       it for the flush lines.
+     - medium
+     - The tail's map writes start after the last flush line.
+     - The smallest frame at minimum blanking, compared with the model.
+   * - DR12
+     - A pixel reset cleared the airlight, so the first map was built with
+       A = 0 and the next frame became pure NIR.
+     - medium
+     - The airlight resets to its register default, the first measured
+       statistic loads the smoother directly, and the first two frames after
+       a pixel reset use the default weight.
+     - Testbench run that compares frames 1 to 3 after a pixel reset with the
+       model.
