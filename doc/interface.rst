@@ -44,9 +44,9 @@ Video input
 
 A beat is accepted in every cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` falls while ``pix_rst_n``
-is applied and rises two ``pix_clk`` cycles after its release (after the
-reset synchronizer), so a beat presented in the first cycle after release is
-held by the ISP until it is accepted. Within a line the ISP must present a
+is applied and rises at the third rising edge of ``pix_clk`` after its
+release (two synchronizer stages and the ready flop), so a beat presented in
+the first cycle after release is held by the ISP until it is accepted. Within a line the ISP must present a
 beat in every cycle.
 
 Register port
@@ -107,9 +107,10 @@ dropped:
 * ``GF_EPS`` stores 1 for a written 0.
 
 ``STATUS`` bits 2 and 3, ``AIRLIGHT`` and ``FRAME_COUNT`` are copies of the
-pixel domain's state, received through the readback handshake. Their reset
-values (0, 0, 0xFF00 and 0) hold until the first readback after a reset of
-either domain. ``AIRLIGHT`` reads ``AIRLIGHT_DEFAULT * 256`` of the shadow set
+pixel domain's state, received through the readback handshake. After a
+register-side reset their reset values (0, 0, 0xFF00 and 0) hold until the
+first readback round. After a pixel reset alone they keep the old values
+until the first round after the release, about 1 us later. ``AIRLIGHT`` reads ``AIRLIGHT_DEFAULT * 256`` of the shadow set
 while the airlight is unmeasured.
 
 Commit
@@ -145,7 +146,10 @@ either the old or the new copy, never a mix.
 
 Each stream error is held as a pending bit in the pixel domain until the
 next round of the handshake carries it, so errors that occur close together
-are all reported. The register side sets the sticky ``ERRORS`` bits from each
+are all reported. An error in the last cycles before a pixel reset can be
+lost with the reset, and the errors of a round that was under way when a
+register-side reset arrived are dropped, because that round may already
+have been taken. The register side sets the sticky ``ERRORS`` bits from each
 received copy. A write of 1 clears an ``ERRORS`` bit, and an error that
 arrives in the same cycle as its clear sets the bit again.
 

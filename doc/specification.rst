@@ -351,7 +351,10 @@ blanking          fewer than 64 cycles from TLAST to the next line, or  for a fr
 ================  ====================================================  =====================================
 
 An abandoned frame produces no further output beats, no flush lines and no
-block work, and leaves the airlight unchanged. Errors on beats that are
+block work, and leaves the airlight unchanged. A TUSER on the first beat of a
+line abandons the frame and starts a new one with that beat, because an
+abandoned frame has no tail and no blanking to wait for. A TUSER in the
+middle of a line also breaks the 64-cycle rule, so its frame is dropped. Errors on beats that are
 dropped outside a frame (a missing start, or a start of frame during the
 previous frame's tail) set their sticky bit but leave the map-valid flag
 alone, because no map row is touched. The previous frame's tail then ends
