@@ -399,3 +399,72 @@ In ``shift`` mode (``test_mode`` and ``scan_en`` at 1) the reset synchronizers
 are bypassed so that the reset pins reach the flops directly, and the clock
 gates are forced open through their test enable. In ``func`` mode the test
 inputs are held at 0.
+
+Memories
+--------
+
+Every SRAM is 512 words of 32 bits, with a read-write port 0 and a read
+port 1, behind the wrapper ``vnf_sram_512x32``. A read issued in cycle ``c``
+is captured at the end of cycle ``c + 1`` by a register beside the macro's
+data pins, so the data is used in cycle ``c + 2``. The macro drives read data
+after the falling edge and unknown data from 1 ns after the next rising edge,
+so nothing uses it later than that capture. Port 0 never writes the address
+that port 1 reads in the same cycle, because the result is undefined. No word
+that has not been written since the pixel domain left reset can reach the
+output, because gate-level simulation starts the SRAMs with random contents.
+The first frame after reset uses ``DEFAULT_WEIGHT``, and the first lines of a
+frame use mirrored rows instead of stale line-buffer data.
+
+=======  ===========================================  ====================================
+SRAM     content                                      ports
+=======  ===========================================  ====================================
+A        block accumulators and history ring           port 0 decimator, port 1 block units
+B        guided-filter row history                     both ports guided filter
+C        weight map, 4 blocks a word                   port 0 guided filter, port 1 upsampler
+P0..P6   pyramid stores                                port 0 writes, port 1 reads
+=======  ===========================================  ====================================
+
+The map entry of block ``(bx, by)`` is byte ``bx mod 4`` of word
+``10 * by + bx / 4`` of SRAM C (bits ``8 * (bx mod 4) + 7`` to
+``8 * (bx mod 4)``), 300 words for 40 x 30 blocks.
+
+Pyramid stores
+~~~~~~~~~~~~~~
+
+Every pyramid line runs a fixed schedule counted from its first beat
+(``c = 0``), flush lines included. R1 is computed one row on each odd line
+(row ``2j`` at line ``4j + 3`` and row ``2j + 1`` at line ``4j + 5``), so two
+R1 rows, one G2 row and one R2 row are enough. Stores that share an SRAM are
+read and written in different cycles modulo 6 or 12, and the row written is
+never a row read in the same cycle.
+
+With ``PYRAMID_LEVELS = 3`` (at ``W = 1280``, ``k`` the word index):
+
+=========  ====================================  =============  =================  ===================
+SRAM       store and addresses                   packing        port 0 write       port 1 read
+=========  ====================================  =============  =================  ===================
+P0 to P2   B ring of ``W / 4 + 16`` words        4 x 8 bit      ``c = 12 + 4k``    ``c = 16 + 4k``
+           (P0 0 to 511, P1 512 to 1023,
+           P2 1024 to 1295)
+P3, P4     G1 rows ``r mod 3 = 0, 1``, 0 to 213  3 x 9 bit      ``c = 9 + 6k``     ``c = 3 + 6k``
+P3, P4     R1 rows ``r mod 2 = 0, 1``,           3 x 10 bit     ``c = 22 + 6k``    ``c = 13 + 6k``
+           256 to 469
+P5         G1 rows ``r mod 3 = 2``, 0 to 213     3 x 9 bit      ``c = 9 + 6k``     ``c = 3 + 6k``
+P5         G2 row 256 to 362, R2 row 384 to 490  3 x 9 bit      ``c = 19 + 12k``   ``c = 7 + 12k``
+P6         level-0 vertical partial sums,        2 x 16 bit     ``c = 7 + 4k``     ``c = 1 + 4k``
+           0 to 319
+=========  ====================================  =============  =================  ===================
+
+The B ring base advances ``W / 4`` words each line and its reads sit 16 words
+ahead of the writes. In all, 2,900 of the 3,584 words are used.
+
+With ``PYRAMID_LEVELS = 2``, P0 holds the B ring of ``W / 4 + 16`` words, P3
+one G1 row, P4 one R1 row and P6 the partial sums, 1,084 words in all. P1, P2
+and P5 are not used.
+
+The upsampler reads the two map words of block rows ``by0`` and ``by1`` for
+each of its three weight lanes (input-side W0, output-side W0, and the level
+samples) at the start of a line and at each block-column boundary, at most
+``2 * (NX + 1)`` reads a lane a line. Row ``r`` is last read at input line
+``32r + 47`` by the input side, ``32r + 50`` by the level lane and
+``32r + 51`` by the output side.

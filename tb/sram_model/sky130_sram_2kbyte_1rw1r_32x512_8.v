@@ -14,9 +14,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     dout1
 );
 
-    parameter READ_DELAY = 3.0;
-    parameter HOLD_DELAY = 1.0;
-
     input  wire        clk0;
     input  wire        csb0;
     input  wire        web0;
@@ -53,13 +50,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         addr1_reg <= addr1;
     end
 
-    // read data is only held until shortly after the next rising edge
+    // read data turns unknown at every rising edge
+    // the assignments carry no delay, to keep simulation fast; a register
+    // clocked on the same edge still takes the old data, as with the macro's
+    // hold time of about 1 ns, and one clocked later sees the unknown value
     always @(posedge clk0) begin
-        dout0 <= #(HOLD_DELAY) 32'bx;
+        dout0 <= 32'bx;
     end
 
     always @(posedge clk1) begin
-        dout1 <= #(HOLD_DELAY) 32'bx;
+        dout1 <= 32'bx;
     end
 
     // port 0 write with byte mask
@@ -86,14 +86,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     // port 0 read
     always @(negedge clk0) begin
         if (!csb0_reg && web0_reg) begin
-            dout0 <= #(READ_DELAY) mem[addr0_reg];
+            dout0 <= mem[addr0_reg];
         end
     end
 
     // port 1 read
     always @(negedge clk1) begin
         if (!csb1_reg) begin
-            dout1 <= #(READ_DELAY) mem[addr1_reg];
+            dout1 <= mem[addr1_reg];
         end
     end
 

@@ -1,0 +1,65 @@
+`default_nettype none
+
+module vnf_block_multiplier (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               start,
+    input  wire               wide,
+    input  wire signed [24:0] operand_a,
+    input  wire [15:0]        operand_b,
+    output reg  signed [40:0] product
+);
+
+    reg signed [24:0] held_a;
+    reg [15:0]        held_b;
+    reg               held_wide;
+    reg               low_step;
+    reg               high_step;
+    reg               low_add;
+    reg               high_add;
+    reg signed [33:0] partial;
+
+    // one 25 x 8 array, registered before the accumulation
+    // The high byte of b takes a second pass through the array.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_step <= 1'b0;
+            high_step <= 1'b0;
+            low_add <= 1'b0;
+            high_add <= 1'b0;
+        end else begin
+            low_step <= start;
+            high_step <= low_step & held_wide;
+            low_add <= low_step;
+            high_add <= high_step;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            held_a <= operand_a;
+            held_b <= operand_b;
+            held_wide <= wide;
+        end
+    end
+
+    wire [7:0] multiplier_byte = high_step ? held_b[15:8] : held_b[7:0];
+
+    always @(posedge clk) begin
+        if (low_step || high_step) begin
+            partial <= held_a * $signed({1'b0, multiplier_byte});
+        end
+    end
+
+    wire signed [40:0] partial_shifted = high_add ? {partial[32:0], 8'd0} : {{7{partial[33]}}, partial};
+    wire signed [40:0] base = high_add ? product : 41'sd0;
+
+    always @(posedge clk) begin
+        if (low_add || high_add) begin
+            product <= base + partial_shifted;
+        end
+    end
+
+endmodule
+
+`default_nettype wire
