@@ -23,6 +23,9 @@ module nolana_vnf_tb;
     localparam integer GAP = 4;
     localparam integer HBLANK = 5;
     localparam integer GAP_LINES = 6;
+    localparam integer EARLY_PAIR = 7;
+    localparam integer GAP_SHORT = 8;
+    localparam integer SHORT_RUSH = 9;
 
     // header flags
     localparam integer USES_SHARED = 1;
@@ -43,6 +46,7 @@ module nolana_vnf_tb;
     localparam integer OP_GO = 9;
     localparam integer OP_READ_MONO = 11;
     localparam integer OP_WAIT_IDLE = 12;
+    localparam integer OP_CFG_RESET_START = 13;
 
     // clocks
     real pix_period;
@@ -296,6 +300,8 @@ module nolana_vnf_tb;
     reg [63:0] next_start = 64'd0;
     reg [63:0] last_line_start = 64'd0;
     reg [63:0] line_time [0:7];
+    reg [63:0] start_cycle = 64'd0;
+    integer start_frame = -1;
     reg [31:0] source_position = 32'd0;
     reg [31:0] line_position = 32'd0;
     reg [63:0] in_beats = 64'd0;
@@ -317,7 +323,10 @@ module nolana_vnf_tb;
 
     function automatic integer line_length(input integer y);
         line_length = f_width;
-        if (f_kind == SHORT && y == f_line) begin
+        if (f_kind == SHORT && y >= f_line && y < f_line + (f_length > 0 ? f_length : 1)) begin
+            line_length = f_x;
+        end
+        if ((f_kind == GAP_SHORT || f_kind == SHORT_RUSH) && y == f_line) begin
             line_length = f_x;
         end
         if (f_kind == LONG && y == f_line) begin
@@ -332,7 +341,9 @@ module nolana_vnf_tb;
         index = f_pixel + y * f_width + column;
         s_axis_tdata <= (f_flags & SHARED) != 0 ? shared_pixels[index] : own_pixels[index];
         s_axis_tvalid <= 1'b1;
-        s_axis_tuser <= (x == 0 && y == 0 && (f_flags & NO_TUSER) == 0) || (f_kind == EARLY && y == f_line && x == f_x);
+        s_axis_tuser <= (x == 0 && y == 0 && (f_flags & NO_TUSER) == 0)
+                        || ((f_kind == EARLY || f_kind == EARLY_PAIR) && y == f_line && x == f_x)
+                        || (f_kind == EARLY_PAIR && y == f_line && x == f_x + 1);
         s_axis_tlast <= x == src_length - 1;
         source_position <= ((src_frame + 1) << 23) | (y << 12) | x;
         if (x == 0) begin
@@ -355,7 +366,8 @@ module nolana_vnf_tb;
     endtask
 
     function automatic reg hole_before(input integer x, input integer y);
-        hole_before = (f_kind == GAP && y == f_line && x == f_x) || (f_kind == GAP_LINES && y >= f_line && x == f_x);
+        hole_before = (f_kind == GAP && y == f_line && x == f_x) || (f_kind == GAP_LINES && y >= f_line && x == f_x)
+                      || (f_kind == GAP_SHORT && y == f_line && x == f_x - 1);
     endfunction
 
     always @(posedge pix_clk) begin : source
@@ -422,6 +434,8 @@ module nolana_vnf_tb;
                         end
                         src_length = line_length(0);
                         present(0, 0);
+                        start_cycle = cycle + 64'd1;
+                        start_frame = src_frame;
                         src_state = S_LINE;
                     end
                 end
@@ -454,6 +468,10 @@ module nolana_vnf_tb;
                             end else begin
                                 present(src_x + 1, src_y);
                             end
+                        end else if (f_kind == SHORT_RUSH && src_y == f_line && src_y + 1 < f_height) begin
+                            // the next line follows at once, so its blanking error comes one cycle after the short line
+                            src_length = line_length(src_y + 1);
+                            present(0, src_y + 1);
                         end else begin
                             s_axis_tvalid <= 1'b0;
                             s_axis_tuser <= 1'b0;
@@ -732,6 +750,8 @@ module nolana_vnf_tb;
         reg [31:0] f;
         reg [31:0] value;
         reg [63:0] start;
+        reg [63:0] asserted;
+        longint target;
         integer count;
         wait (loaded);
         #1;
@@ -875,6 +895,39 @@ module nolana_vnf_tb;
                         accesses = accesses + 1;
                     end else begin
                         align_cfg();
+                    end
+                end
+                OP_CFG_RESET_START: begin
+                    // cfg_rst_n falls b pix cycles before the cycle in which the start-of-frame beat of frame a is at
+                    // the pins (after it for a negative b), because the outcome hangs on that cycle
+                    wait (src_frame > a || (src_frame == a && src_state != S_LOAD));
+                    if (src_frame != a || src_state != S_START || (f_flags & WAIT_GO) != 0) begin
+                        fail($sformatf("register reset for the start of frame %0d reached too late or at a frame that waits for GO", a));
+                    end else begin
+                        target = longint'(frame_reference) + longint'(f_gap) - longint'($signed(b));
+                        #(pix_period * 0.3);
+                        while (longint'(cycle) < target) begin
+                            @(posedge pix_clk);
+                            #(pix_period * 0.3);
+                        end
+                        cfg_rst_n = 1'b0;
+                        asserted = cycle;
+                        repeat (c) @(posedge cfg_clk);
+                        #2;
+                        cfg_rst_n = 1'b1;
+                        wait (start_frame == a);
+                        if (longint'(start_cycle) - longint'(asserted) != longint'($signed(b))) begin
+                            fail($sformatf("cfg_rst_n fell at pix cycle %0d, not %0d cycles before the start-of-frame beat of frame %0d in pix cycle %0d",
+                                           asserted, $signed(b), a, start_cycle));
+                        end else if ($signed(b) < 0) begin
+                            $display("cfg_rst_n low at pix cycle %0d, %0d cycles after the cycle in which the start-of-frame beat of frame %0d is at the pins",
+                                     asserted, -$signed(b), a);
+                        end else begin
+                            $display("cfg_rst_n low at pix cycle %0d, %0d cycles before the cycle in which the start-of-frame beat of frame %0d is at the pins",
+                                     asserted, $signed(b), a);
+                        end
+                        repeat (3) @(posedge cfg_clk);
+                        #1;
                     end
                 end
                 OP_GO: begin

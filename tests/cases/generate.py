@@ -63,11 +63,11 @@ RESET_VALUES.update({ADDRESS[name]: value for name, value in vm.REGISTER_DEFAULT
 
 # script ops
 END, WAIT_CFG, WAIT_PIX, WAIT_POS, WRITE, READ, POLL = 0, 1, 2, 3, 4, 5, 6
-PIX_RESET, CFG_RESET, GO, READ_MONO, WAIT_IDLE = 7, 8, 9, 11, 12
+PIX_RESET, CFG_RESET, GO, READ_MONO, WAIT_IDLE, CFG_RESET_START = 7, 8, 9, 11, 12, 13
 
 # frame flags and injected errors
 CHECKED, WAIT_GO, SHARED, NO_TUSER, USES_MAP = 1, 2, 4, 8, 16
-SHORT, LONG, EARLY, GAP, HBLANK, GAP_LINES = 1, 2, 3, 4, 5, 6
+SHORT, LONG, EARLY, GAP, HBLANK, GAP_LINES, EARLY_PAIR, GAP_SHORT, SHORT_RUSH = 1, 2, 3, 4, 5, 6, 7, 8, 9
 
 # header flags
 USES_SHARED, CONSTANT_LATENCY, FIGURES, MAP_TIMING = 1, 2, 4, 8
@@ -166,6 +166,9 @@ class Case:
     def wait_pos(self, frame, line=0, x=0):
         self.op(WAIT_POS, position(frame, line, x))
 
+    def wait_end(self, frame):
+        self.op(WAIT_POS, position(frame, 0x7FF, 0xFFF))
+
     def go(self):
         self.op(GO)
 
@@ -212,6 +215,11 @@ class Case:
         mask = 0xFFFFFFFF if self.status_known else 0xFFFFFFFC
         return value, mask
 
+    def read_transfer(self):
+        """STATUS bits 1:0 alone, for reads in a blanking, where a tail may still change the map-valid flag."""
+        value, mask = self.status()
+        self.read("status", value, mask & 0x3)
+
     def check_readback(self, frame, poll=False):
         """Readback during a frame: the state after the previous tail and this start of frame."""
         state = self.sof_state[frame]
@@ -244,13 +252,27 @@ class Case:
         address = ADDRESS[name]
         self.op(CFG_RESET, hold, mode, int(write), address, data if write else expect, mask)
         self.cycles += int((hold + 10) * CFG_PERIOD_NS / PIX_PERIOD_NS)
+        self.register_defaults()
+        if write:
+            self.staging.update(vm.apply_register_rules({STAGING[address - 1]: data}))
+
+    def cfg_reset_at_start(self, frame, before, hold=5):
+        """Register reset that falls before pix cycles ahead of the cycle in which the start-of-frame beat of frame
+        is at the pins, or after that cycle for a negative before.
+
+        Call it ahead of frame() when the frame keeps its set and after frame() when the frame takes the set,
+        so that the model withdraws the transfer in the same order.
+        """
+        self.op(CFG_RESET_START, frame, before, hold)
+        self.cycles += int((hold + 10) * CFG_PERIOD_NS / PIX_PERIOD_NS)
+        self.register_defaults()
+
+    def register_defaults(self):
         self.core.register_reset()
         self.staging = dict(vm.REGISTER_DEFAULTS)
         self.pending = False
         self.held = False
         self.status_known = True
-        if write:
-            self.staging.update(vm.apply_register_rules({STAGING[address - 1]: data}))
 
     # video
 
@@ -281,6 +303,8 @@ class Case:
         assert period - width >= 64, "horizontal blanking below 64 cycles"
         if outcome != "run":
             assert not self.pending, "error frames are kept away from pending transfers"
+        kind, line, x, length = error
+        assert kind != EARLY_PAIR or (x == 0 and outcome == "abandon"), "a pair of starts begins a line"
 
         flags = 0
         if go:
@@ -323,6 +347,8 @@ class Case:
                 trace = self.core.trace
             elif outcome == "abandon":
                 self.core.abandon_frame()
+                if kind == EARLY_PAIR:
+                    self.core.abandon_frame()
                 self.core.stream_error()
                 trace = self.core.trace
             elif outcome == "drop":
@@ -351,7 +377,6 @@ class Case:
             self.status_known = True
         self.sof_state.append(state)
 
-        kind, line, x, length = error
         self.frames.append([flags, kind, width, height, period, gap_cycles, pixel_offset,
                             expect_offset, line, x, length, index, 0, 0, 0, 0])
         self.cycles += gap_cycles + height * period + LAG * period + 2 * width
@@ -447,9 +472,22 @@ def full_run(name, full, period, lines, flags):
     return case
 
 
-def vblank_run(full):
-    """981 line periods of 1,433 cycles, then 64 x 64 frames at minimum blanking."""
-    case = full_run("vblank", full, 1433, 981, MAP_TIMING)
+def vblank_run():
+    """Full-width frames at the minimum vertical blanking, then 64 x 64 frames.
+
+    The tail's block work and the blanking that must hold it depend on the
+    width and the line period, not on the height, so 1280 x 160 frames load
+    the tail as a full frame does in a ninth of the time. Lines of 1,433 and
+    of 1,406 cycles are both run at 21 line periods from the start of the
+    last line to the next start of frame.
+    """
+    case = Case("vblank", flags=MAP_TIMING)
+    case.bring_up(parameters(1280, 160))
+    frames = Scenes(52, ["haze_gradient", "foliage", "block_rows", "mixed"])
+    for index, period in enumerate((1433, 1433, 1433, 1406)):
+        frame = case.frame(frames.next(1280, 160), period, gap_lines=MIN_GAP_LINES, go=index == 0)
+        case.wait_pos(frame, 2)
+        case.check_readback(frame)
     case.program(parameters(64, 64))
     frames = Scenes(51, ["haze_gradient", "foliage", "block_rows", "sharp_edges", "mixed", "noise", "flat_fields"])
     for index in range(7):
@@ -536,6 +574,40 @@ def registers_run():
     f5 = case.frame(frames.next(64, 64), 200)
     case.wait_pos(f5, 2)
     case.check_readback(f5)
+
+    # a held set against a staging write after it, all in one vertical blanking
+    case.wait_end(f5)
+    case.program(parameters(64, 64, omega=236, t_high=205, weight_gain=72, nir_min=12, gf_eps=7000,
+                            airlight_shift=3, airlight_default=210, default_weight=120))
+    case.read_transfer()
+    case.program(parameters(96, 64, omega=215, t_high=190, weight_gain=33, nir_min=25, gf_eps=60000,
+                            airlight_shift=1, airlight_default=170, default_weight=35))
+    case.read_transfer()
+    case.write("frame_width", 640)
+    case.read("frame_width", 640)
+    case.read_transfer()
+    f6 = case.frame(frames.next(64, 64), 160)
+    case.wait_pos(f6, 2)
+    case.check_readback(f6, poll=True)
+    f7 = case.frame(frames.next(96, 64), 160)
+    case.wait_pos(f7, 2)
+    case.check_readback(f7, poll=True)
+
+    # a commit while a set is held replaces it whole
+    # the first set keeps the size, so its frame blends with the map that the held set above built
+    case.wait_end(f7)
+    case.program(parameters(96, 64, omega=250, t_high=230, weight_gain=90, nir_min=3, gf_eps=1500,
+                            airlight_shift=4, airlight_default=60, default_weight=210))
+    case.program(parameters(128, 64, omega=140, t_high=120, weight_gain=12, nir_min=70, gf_eps=300000,
+                            airlight_shift=6, airlight_default=20, default_weight=15))
+    case.read_transfer()
+    case.program(parameters(64, 96, omega=225, t_high=215, weight_gain=110, nir_min=18, gf_eps=12000,
+                            airlight_shift=2, airlight_default=240, default_weight=180))
+    case.read_transfer()
+    for width, height in ((96, 64), (64, 96), (64, 96)):
+        frame = case.frame(frames.next(width, height), 160)
+        case.wait_pos(frame, 2)
+        case.check_readback(frame, poll=True)
     return case
 
 
@@ -657,6 +729,55 @@ def cfg_reset_run():
     case.wait_pos(last, 3)
     case.program(sets[4])
     checked(128, 96)
+    last = checked(128, 96)
+
+    # register reset at a start of frame with a transfer pending
+    # cfg_rst_n clears the request at once, and the request and the start-of-frame beat each pass two flops
+    # before they meet, so a reset up to the cycle in which the beat is at the pins withdraws the set and a
+    # reset one cycle later comes after the frame took it
+    kept = parameters(64, 64, omega=238, t_high=185, weight_gain=52, nir_min=10, gf_eps=9000,
+                      airlight_shift=2, airlight_default=190, default_weight=160)
+    offers = [
+        parameters(96, 96, omega=205, t_high=240, weight_gain=140, nir_min=2, gf_eps=400,
+                   airlight_shift=5, airlight_default=80, default_weight=20),
+        parameters(128, 64, omega=170, t_high=150, weight_gain=28, nir_min=45, gf_eps=150000,
+                   airlight_shift=1, airlight_default=120, default_weight=240),
+        parameters(128, 96, omega=248, t_high=210, weight_gain=75, nir_min=6, gf_eps=2500,
+                   airlight_shift=3, airlight_default=230, default_weight=90),
+    ]
+
+    def small(outcome="run", error=(0, 0, 0, 0)):
+        frame = case.frame(frames.next(64, 64), 128, outcome=outcome, error=error)
+        if outcome == "run":
+            case.wait_pos(frame, 2)
+            case.check_readback(frame)
+        return frame
+
+    case.wait_pos(last, 3)
+    case.program(kept)
+    small()
+
+    # withdrawn in the cycle of the beat and three cycles ahead of it; a failed frame first clears
+    # the map-valid flag, so the kept DEFAULT_WEIGHT shows in the frame
+    for offer, before in zip(offers, (0, 3)):
+        broken = small("fail", (SHORT, 30, 20, 0))
+        case.wait_end(broken)
+        case.program(offer)
+        case.read_transfer()
+        case.cfg_reset_at_start(len(case.frames), before)
+        defaults_after_reset()
+        race = case.frame(frames.next(64, 64), 128)
+        case.check_readback(race, poll=True)
+    last = small()
+
+    # withdrawn one cycle after the beat, when the frame has taken the offered set
+    case.wait_end(last)
+    case.program(offers[2])
+    case.read_transfer()
+    race = case.frame(frames.next(128, 96), 200)
+    case.cfg_reset_at_start(race, -1)
+    defaults_after_reset()
+    case.check_readback(race, poll=True)
     checked(128, 96)
     return case
 
@@ -722,6 +843,58 @@ def errors_run():
         case.program(parameters(width, height, **{k: base[k] for k in base if not k.startswith("frame_")}))
         good(width, height)
         good(width, height)
+
+    # no error event from a reset of either side, after an odd and after an even count of short lines since
+    # the pixel reset before (the first reset only clears the count)
+    small = parameters(64, 64, **{k: base[k] for k in base if not k.startswith("frame_")})
+
+    def clean():
+        frame = case.frame(frames.next(64, 64), 128)
+        case.wait_pos(frame, 2)
+        case.check_readback(frame, poll=True)
+        return frame
+
+    def quiet():
+        case.read("errors", 0)
+        case.wait_cfg(50)
+        case.read("errors", 0)
+        case.wait_cfg(50)
+        case.read("errors", 0)
+
+    case.program(small)
+    clean()
+    for count, side in ((1, "pixel"), (1, "cfg"), (1, "pixel"), (2, "cfg"), (1, "pixel")):
+        broken = case.frame(frames.next(64, 64), 128, outcome="fail", error=(SHORT, 10, 40, count))
+        case.wait_pos(broken, 20)
+        case.read("errors", SHORT_LINE)
+        case.write("errors", 0x3F)
+        case.read("errors", 0)
+        if side == "pixel":
+            case.wait_end(broken)
+            case.pixel_reset(hold=37, beat_presented=False)
+            quiet()
+            case.check_reset_readback()
+            clean()
+        else:
+            frame = case.frame(frames.next(64, 64), 128)
+            case.wait_pos(frame, 8)
+            case.cfg_reset(hold=6, mode=0)
+            case.wait_cfg(3)
+            quiet()
+            case.check_readback(frame, poll=True)
+            case.program(small)
+            clean()
+
+    # errors in consecutive cycles: two starts of frame on the first two beats of a line (the first
+    # abandons the frame and starts one, the second is early in that one and breaks the blanking rule),
+    # a TVALID gap right before a short line's last beat, and a short line right before a line start
+    for error, outcome, value in (((EARLY_PAIR, 20, 0, 0), "abandon", EARLY_START | BLANKING),
+                                  ((GAP_SHORT, 10, 40, 1), "fail", TVALID_GAP | SHORT_LINE),
+                                  ((SHORT_RUSH, 10, 40, 0), "fail", SHORT_LINE | BLANKING)):
+        case.frame(frames.next(64, 64), 128, outcome=outcome, error=error)
+        frame = case.frame(frames.next(64, 64), 128)
+        errors_seen(frame, value)
+        case.check_readback(frame)
     return case
 
 
@@ -788,7 +961,7 @@ def build(name, full):
     if name == "line1406":
         return full_run("line1406", full, 1406, 1000, CONSTANT_LATENCY)
     if name == "vblank":
-        return vblank_run(full)
+        return vblank_run()
     if name.startswith("random_"):
         return random_run(int(name.split("_")[1]))
     return {"registers": registers_run, "pixel_reset": pixel_reset_run, "cfg_reset": cfg_reset_run,
