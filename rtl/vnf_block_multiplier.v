@@ -20,7 +20,9 @@ module vnf_block_multiplier (
     reg signed [33:0] partial;
 
     // one 25 x 8 array, registered before the accumulation
-    // The high byte of b takes a second pass through the array.
+    // The high byte of b takes a second pass through the array, so a wide
+    // product must be started at least two cycles before the next product.
+    // Products are ready three cycles after the start, wide ones four.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             low_step <= 1'b0;

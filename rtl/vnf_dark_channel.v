@@ -147,12 +147,16 @@ module vnf_dark_channel (
             base_row <= history_base(row);
             base_below <= history_base(row_below);
         end
-        case (step)
-            3'd0: sram_a_addr1 <= base_above + {3'd0, column};
-            3'd1: sram_a_addr1 <= base_row + {3'd0, column};
-            default: sram_a_addr1 <= base_below + {3'd0, column};
-        endcase
         if (state == COLUMN) begin
+            if (step == 3'd0) begin
+                sram_a_addr1 <= base_above + {3'd0, column};
+            end
+            if (step == 3'd1) begin
+                sram_a_addr1 <= base_row + {3'd0, column};
+            end
+            if (step == 3'd2) begin
+                sram_a_addr1 <= base_below + {3'd0, column};
+            end
             if (step == 3'd3) begin
                 column_min <= read_min;
             end

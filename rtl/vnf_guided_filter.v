@@ -178,7 +178,7 @@ module vnf_guided_filter (
             sram_b_addr1 <= base_above + {3'd0, column};
         end else if (read_row) begin
             sram_b_addr1 <= base_row + {3'd0, column};
-        end else begin
+        end else if (read_below) begin
             sram_b_addr1 <= base_below + {3'd0, column};
         end
     end
@@ -278,6 +278,7 @@ module vnf_guided_filter (
             if (step == 5'd7) begin
                 covariance <= sum_3_times_9 - product[23:0];
             end
+            // the divider returns its quotient twelve cycles after the start
             if (step == 5'd20) begin
                 slope <= covariance[23] ? -$signed({1'b0, slope_magnitude}) : $signed({1'b0, slope_magnitude});
             end
