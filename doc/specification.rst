@@ -428,6 +428,31 @@ The map entry of block ``(bx, by)`` is byte ``bx mod 4`` of word
 ``10 * by + bx / 4`` of SRAM C (bits ``8 * (bx mod 4) + 7`` to
 ``8 * (bx mod 4)``), 300 words for 40 x 30 blocks.
 
+Block stores
+~~~~~~~~~~~~
+
+=======  ============  ===========================================================
+SRAM     words         content
+=======  ============  ===========================================================
+A        0 to 79       accumulators of the current block row, block ``bx`` at
+                       ``2 * bx``: word 0 holds the Y sum in bits 25:8 and the
+                       minimum in bits 7:0, word 1 the N sum
+A        80 to 279     history ring of five block rows, block ``(bx, by)`` at
+                       ``80 + 40 * (by mod 5) + bx``
+B        0 to 159      guide and raw weight ring of four rows, ``40 * (by mod 4)
+                       + bx``: I in bits 15:8, p in bits 7:0
+B        160 to 479    first-pass result ring of eight rows, ``160 + 40 * (by mod
+                       8) + bx``: a in bits 30:20, b in bits 19:0
+=======  ============  ===========================================================
+
+The decimator reads the two accumulator words of a block at pixels 4 and 5
+of each 32-pixel segment, except on the first line of a block row, and
+writes them 2 and 3 cycles after pixel 31, or writes one history word on the
+last line of the block row. Only the block units read port 1 of SRAM A, and
+only the history. The result ring of SRAM B holds eight rows because the
+tail's second pass of row ``NY - 4`` reads row ``NY - 5`` after the first
+pass of row ``NY - 1`` has been written.
+
 Pyramid stores
 ~~~~~~~~~~~~~~
 

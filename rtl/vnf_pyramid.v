@@ -363,6 +363,7 @@ module vnf_pyramid #(
     reg  signed [15:0] partial_previous;
     reg  signed [8:0]  g1;
     reg  signed [8:0]  g1_delay [1:7];
+    integer            tap;
 
     always @(posedge clk) begin
         if (line_cycle[0]) begin
@@ -370,8 +371,8 @@ module vnf_pyramid #(
             partial_new <= line_odd ? across0_once : partial_above + across0_twice;
             partial_previous <= partial_new;
             g1_delay[1] <= g1;
-            for (stage = 2; stage <= 7; stage = stage + 1) begin
-                g1_delay[stage] <= g1_delay[stage - 1];
+            for (tap = 2; tap <= 7; tap = tap + 1) begin
+                g1_delay[tap] <= g1_delay[tap - 1];
             end
         end
     end
