@@ -47,6 +47,7 @@ module nolana_vnf_tb;
     localparam integer OP_READ_MONO = 11;
     localparam integer OP_WAIT_IDLE = 12;
     localparam integer OP_CFG_RESET_START = 13;
+    localparam integer OP_TEST_RESET = 14;
 
     // clocks
     real pix_period;
@@ -68,6 +69,7 @@ module nolana_vnf_tb;
     // ports
     reg         pix_rst_n = 1'b1;
     reg         cfg_rst_n = 1'b1;
+    reg         test_mode = 1'b0;
     reg  [31:0] s_axis_tdata = 32'd0;
     reg         s_axis_tvalid = 1'b0;
     reg         s_axis_tuser = 1'b0;
@@ -106,7 +108,7 @@ module nolana_vnf_tb;
         .pix_clk       (pix_clk),
         .pix_rst_n     (pix_rst_n),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (8'd0),
         .scan_out      (scan_out)
     );
@@ -663,10 +665,10 @@ module nolana_vnf_tb;
             end
         end else if (loaded && cycle > 2) begin
             pix_release_edges = pix_release_edges + 1;
-            if (pix_release_edges <= 2 && s_axis_tready) begin
+            if (pix_release_edges <= 2 && s_axis_tready && !test_mode) begin
                 fail($sformatf("s_axis_tready high %0d cycles after pix_rst_n rose", pix_release_edges));
             end
-            if (pix_release_edges >= 4 && !s_axis_tready) begin
+            if (pix_release_edges >= (test_mode ? 2 : 4) && !s_axis_tready) begin
                 fail("s_axis_tready low while the pixel domain is out of reset");
             end
         end
@@ -929,6 +931,70 @@ module nolana_vnf_tb;
                         repeat (3) @(posedge cfg_clk);
                         #1;
                     end
+                end
+                OP_TEST_RESET: begin
+                    // test_mode bypasses the reset synchronizers, so the flops follow the reset pins. scan_en
+                    // stays at 0 so that no flop of a netlist with scan chains shifts. The op starts with the
+                    // pixel domain in reset and no request raised.
+                    test_mode = 1'b1;
+                    repeat (4) @(posedge pix_clk);
+                    #(pix_period * 0.3);
+                    pix_rst_n = 1'b1;
+                    for (count = 1; count <= a; count = count + 1) begin
+                        @(posedge pix_clk);
+                        #(pix_period * 0.1);
+                        if (!s_axis_tready) begin
+                            fail($sformatf("s_axis_tready low %0d cycles after pix_rst_n rose with test_mode at 1", count));
+                        end
+                    end
+                    #(pix_period * 0.2);
+                    pix_rst_n = 1'b0;
+                    #(pix_period * 0.1);
+                    if (s_axis_tready) begin
+                        fail("s_axis_tready did not fall with pix_rst_n with test_mode at 1");
+                    end
+                    $display("test_mode 1: s_axis_tready high in each of the %0d cycles after pix_rst_n rose", a);
+
+                    align_cfg();
+                    #8;
+                    cfg_rst_n = 1'b0;
+                    reg_req = 1'b1;
+                    reg_write = 1'b0;
+                    reg_addr = 6'h00;
+                    master_waiting = 1'b1;
+                    repeat (3) @(posedge cfg_clk);
+                    #2;
+                    cfg_rst_n = 1'b1;
+                    count = 0;
+                    while (!reg_ack && count < 20) begin
+                        @(posedge cfg_clk);
+                        #1;
+                        count = count + 1;
+                    end
+                    if (count != 1) begin
+                        fail($sformatf("read held across the register reset with test_mode at 1 acknowledged at cfg_clk edge %0d after release, not the first",
+                                       count));
+                    end else begin
+                        $display("test_mode 1: read held across cfg_rst_n acknowledged at the first cfg_clk edge after release");
+                    end
+                    @(negedge cfg_clk);
+                    check_read(6'h00, reg_rdata, b, 32'hFFFFFFFF, "read after the register reset with test_mode at 1");
+                    @(posedge cfg_clk);
+                    #1;
+                    reg_req = 1'b0;
+                    master_waiting = 1'b0;
+                    accesses = accesses + 1;
+
+                    // back to functional mode through a normal reset of both domains
+                    #8;
+                    cfg_rst_n = 1'b0;
+                    #5;
+                    test_mode = 1'b0;
+                    repeat (6) @(posedge cfg_clk);
+                    #2;
+                    cfg_rst_n = 1'b1;
+                    repeat (4) @(posedge cfg_clk);
+                    #1;
                 end
                 OP_GO: begin
                     go_count = go_count + 1;

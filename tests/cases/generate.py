@@ -63,7 +63,7 @@ RESET_VALUES.update({ADDRESS[name]: value for name, value in vm.REGISTER_DEFAULT
 
 # script ops
 END, WAIT_CFG, WAIT_PIX, WAIT_POS, WRITE, READ, POLL = 0, 1, 2, 3, 4, 5, 6
-PIX_RESET, CFG_RESET, GO, READ_MONO, WAIT_IDLE, CFG_RESET_START = 7, 8, 9, 11, 12, 13
+PIX_RESET, CFG_RESET, GO, READ_MONO, WAIT_IDLE, CFG_RESET_START, TEST_RESET = 7, 8, 9, 11, 12, 13, 14
 
 # frame flags and injected errors
 CHECKED, WAIT_GO, SHARED, NO_TUSER, USES_MAP = 1, 2, 4, 8, 16
@@ -267,6 +267,16 @@ class Case:
         self.cycles += int((hold + 10) * CFG_PERIOD_NS / PIX_PERIOD_NS)
         self.register_defaults()
 
+    def test_mode_reset(self, cycles=3):
+        """Resets with test_mode at 1 and no video, where the reset pins reach the flops directly.
+
+        s_axis_tready must be high in each of the cycles after pix_rst_n rises, and a read of ID held across
+        cfg_rst_n must be acknowledged at the first cfg_clk edge after release. A normal reset of both domains
+        with test_mode at 0 follows, and the pixel domain stays in reset.
+        """
+        self.op(TEST_RESET, cycles, RESET_VALUES[ADDRESS["id"]])
+        self.cycles += 100
+
     def register_defaults(self):
         self.core.register_reset()
         self.staging = dict(vm.REGISTER_DEFAULTS)
@@ -432,10 +442,10 @@ class Scenes:
         self.count = 0
         self.names = names or [scene.__name__ for scene in scenes.ALL]
 
-    def next(self, width, height, name=None):
+    def next(self, width, height, name=None, **options):
         name = name or self.names[self.count % len(self.names)]
         self.count += 1
-        return scenes.make(name, self.seed * 1000 + self.count, width, height)
+        return scenes.make(name, self.seed * 1000 + self.count, width, height, **options)
 
 
 RANGE_RULES = [
@@ -503,6 +513,9 @@ def registers_run():
     # reset values, with the pixel domain held in reset
     for address in range(64):
         case.read(address, RESET_VALUES.get(address, 0))
+
+    # test-mode resets after these reads, which must see the register side as the first release left it
+    case.test_mode_reset()
 
     # staging registers and their range rules
     for name, value, stored in RANGE_RULES:
@@ -895,6 +908,53 @@ def errors_run():
         frame = case.frame(frames.next(64, 64), 128)
         errors_seen(frame, value)
         case.check_readback(frame)
+
+    # clean frames on the NIR_MIN rounding edge around a failed frame
+    # The failed frame must leave the airlight and clear the map-valid flag, so the next frame uses
+    # DEFAULT_WEIGHT, and its ERRORS bits must survive writes to every other address.
+    edge = parameters(128, 64, **{k: base[k] for k in base if not k.startswith("frame_")})
+    edge["nir_min"] = 24
+
+    def threshold(uses_map):
+        frame = case.frame(frames.next(128, 64, "nir_threshold", nir_min=edge["nir_min"]), period)
+        trace = case.core.trace
+        upper = trace["mean_n"] == edge["nir_min"]
+        assert trace["use_map"] == uses_map, "map-valid flag of the NIR_MIN edge frames"
+        assert upper.any() and (upper | (trace["mean_n"] == edge["nir_min"] - 1)).all(), "blocks off the edge"
+        assert (trace["raw_weight"][upper] >= 128).all() and (trace["raw_weight"][~upper] == 0).all(), \
+            "raw weights of the NIR_MIN edge blocks"
+        case.wait_pos(frame, 2)
+        case.check_readback(frame)
+        return frame
+
+    case.program(edge)
+    for uses_map in (False, True, True):
+        threshold(uses_map)
+    airlight = case.core.airlight_readback
+    beats = frames.next(128, 64, "haze_gradient")
+    clean = copy.deepcopy(case.core)
+    clean.run_frame(beats)
+    assert clean.airlight_readback >> 8 != airlight >> 8, "the failed frame's scene would not move the airlight"
+    broken = case.frame(beats, period, outcome="fail", error=(GAP_SHORT, 10, 40, 1))
+    case.wait_end(broken)
+    case.poll("frame_count", case.core.frame_count, timeout=1000)
+    case.wait_cfg(30)
+    case.read("status", *case.status((False, True)))
+    case.read("airlight", airlight)
+    value = TVALID_GAP | SHORT_LINE
+    case.read("errors", value)
+    for address in range(64):
+        if address != ADDRESS["errors"]:
+            case.write(address, 0xFFFFFFFE if address == ADDRESS["commit"] else 0xFFFFFFFF)
+            case.read("errors", value)
+    case.read("status", *case.status((False, True)))
+    case.program(edge, commit=False)
+    for clear in (0, SHORT_LINE, 0x3F & ~value, TVALID_GAP):
+        case.write("errors", clear)
+        value &= ~clear
+        case.read("errors", value)
+    threshold(False)
+    threshold(True)
     return case
 
 

@@ -189,6 +189,44 @@ def block_rows(rng, width, height):
     return pack(r, g, b, n)
 
 
+def nir_threshold(rng, width, height, nir_min=16):
+    """Hazy blocks whose NIR mean sits exactly on the NIR_MIN rounding edge.
+
+    The visible channels are a bright haze of about 185 to 215 with a mild
+    texture, so every block has a high dark channel and a high raw weight.
+    The NIR of the blocks alternates in a checkerboard between two sums. A
+    block on the upper side sums to 1024 * nir_min - 512, so its mean_n rounds
+    up to nir_min, and every 32-pixel line segment of it has an odd sum. A
+    block on the lower side sums to one count less, so its mean_n is
+    nir_min - 1 and its raw weight is 0. The pixels of a segment scatter
+    around the mean without changing the segment's sum.
+    """
+    assert 1 <= nir_min <= 250 and width % 32 == 0 and height % 32 == 0
+    level = rng.uniform(185, 215, (height // 32, width // 32))
+    texture = smooth(rng, width, height, 6) * 16 - 8
+    band = level[np.arange(height) // 32][:, np.arange(width) // 32]
+    tint = rng.uniform(-4, 4, 3)
+    r, g, b = (band + texture + shift for shift in tint)
+    n = np.empty((height, width))
+    middle = 32 * nir_min - 16
+    for by in range(height // 32):
+        for bx in range(width // 32):
+            if (bx + by) % 2 == 0:
+                sums = rng.permutation([middle - 1, middle + 1] * 16)
+            else:
+                sums = np.full(32, middle)
+                sums[int(rng.integers(0, 32))] -= 1
+            for row, total in enumerate(sums):
+                values = np.full(32, total // 32)
+                values[rng.permutation(32)[:total % 32]] += 1
+                spread = rng.integers(-min(4, nir_min - 1), min(4, nir_min - 1) + 1, 16)
+                order = rng.permutation(32)
+                values[order[:16]] += spread
+                values[order[16:]] -= spread
+                n[32 * by + row, 32 * bx:32 * bx + 32] = values
+    return pack(r, g, b, n)
+
+
 def mixed(rng, width, height):
     """Four quadrants, each a different one of the scenes above."""
     half_w = max(32, (width // 2) // 32 * 32)
@@ -207,6 +245,6 @@ SINGLE = [haze_gradient, foliage, sharp_edges, noise, flat_fields, block_rows]
 ALL = SINGLE + [mixed]
 
 
-def make(name, seed, width, height):
+def make(name, seed, width, height, **options):
     rng = np.random.default_rng(seed)
-    return {scene.__name__: scene for scene in ALL}[name](rng, width, height)
+    return {scene.__name__: scene for scene in ALL + [nir_threshold]}[name](rng, width, height, **options)
