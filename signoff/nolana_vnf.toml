@@ -17,3 +17,8 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
+reason = "the SRAM's typical view limits these pins to 0.04 ns of transition, which no cell of the library meets; the SDC holds them to 0.75 ns like the rest of the design"

@@ -1,0 +1,132 @@
+set design nolana_vnf
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set dont_use {sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe*
+              sky130_fd_sc_hd__clkdlybuf4s*}
+
+# corners
+set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+foreach corner $corners {
+    set cell_lib($corner) $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+}
+
+# run-time sram views
+# no cell meets the view's 0.04 ns limit on addr0, addr1 and wmask0, so the
+# copy drops it and the SDC bounds those pins instead
+set view_dir $flow_dir/views
+file mkdir $view_dir
+set sram_lib $view_dir/${sram_master}_TT_1p8V_25C.lib
+set sram_lef $view_dir/$sram_master.lef
+
+proc write_if_changed {path text} {
+    if {[file exists $path]} {
+        set channel [open $path]
+        set old [read $channel]
+        close $channel
+        if {$old eq $text} return
+    }
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+set channel [open $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib]
+set text [read $channel]
+close $channel
+regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text
+write_if_changed $sram_lib $text
+
+# the LEF has no antenna values, so every input pin gets the gate area of a
+# small cell and the router repairs the nets into it
+set channel [open $sram_dir/lef/$sram_master.lef]
+set text [read $channel]
+close $channel
+regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "&\n\\1ANTENNAGATEAREA 0.06 ;" text
+write_if_changed $sram_lef $text
+
+# timing
+set pix_clk_base 11.627
+set pix_clk_target 10.56
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+set rc_file $platform_dir/setRC.tcl
+set threads 4
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} { set threads $::env(THREADS) }
+
+# floorplan
+set core_width 2520.0
+set core_height 1575.0
+set core_utilization ""
+foreach {name variable} {CORE_WIDTH core_width CORE_HEIGHT core_height CORE_UTILIZATION core_utilization} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { set $variable $::env($name) }
+}
+set aspect_ratio 1.6
+set die_margin 5.0
+set corridor 15.0
+set vertical_channel 75.0
+set macro_halo 10.0
+set mouth_length 30.0
+set macro_pitch_y 6.9
+set macro_top_offset 0.8
+
+# placement
+set place_density 0.62
+
+# routing
+set signal_layers {met1 met2 met3 met4}
+set supply_layers {met1 met4 met5}
+
+# floorplan check
+set max_utilization 60.0
+set south_pin_reach 100.0
+
+# openroad session
+proc read_kit {} {
+    global corners cell_lib sram_lib tech_lef cell_lef sram_lef threads
+    set_thread_count $threads
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $cell_lib($corner)
+        read_liberty -corner $corner $sram_lib
+    }
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+}
+
+proc read_stage {db} {
+    global rc_file
+    read_kit
+    read_db $db
+    source $rc_file
+    set_dont_use $::dont_use
+}
+
+proc read_constraints {period} {
+    global sdc_func
+    set ::pix_clk_period $period
+    read_sdc $sdc_func
+}
+
+proc sram_instances {} {
+    global sram_master
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_master} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
