@@ -11,6 +11,10 @@ The pyramid storage (3,114 of 3,584 words), its four-line latency, the SRAM
 read timing, the per-domain scan chains and the port budgets were recomputed
 in the review and found sound.
 
+A second reading of the plan against the requirements, without simulation,
+added DR13 to DR15. All three held for the plan as written and were settled
+in the interface specification before the register side was built.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -113,3 +117,37 @@ in the review and found sound.
        a pixel reset use the default weight.
      - Testbench run that compares frames 1 to 3 after a pixel reset with the
        model.
+   * - DR13
+     - A commit held behind a pending transfer copied the staging registers
+       only when the transfer ended, so a set that software had started to
+       write after the commit (a new width without its height) could reach
+       the pixel side, and the held set was lost.
+     - high
+     - The held commit captures the staging registers at the commit write
+       into a second copy, and a later commit replaces that copy whole.
+     - Registers run: a set held behind a pending one, then a width written
+       without commit, and frames checked against the model with each
+       committed set. Passes (run bench-2).
+   * - DR14
+     - Error events crossing as toggles gave a false error after a reset of
+       either domain that left the two toggle copies unequal, and two events
+       within one register clock cycle cancelled.
+     - high
+     - Each error is a pending level in the pixel domain, carried by the
+       continuous readback handshake and cleared when acknowledged, and
+       neither reset creates an event.
+     - Errors run: each reset alone after an odd and an even number of
+       errors with ERRORS read clear afterwards, and two errors in
+       consecutive cycles. Passes (run bench-2).
+   * - DR15
+     - An asynchronous reset of the transfer copy changed it while the pixel
+       side could still capture it, so a start of frame in that window took
+       defaults or a mix of old and default fields.
+     - high
+     - The transfer and readback copies have no reset, change only while
+       their request is low and the far acknowledge has fallen, and a set is
+       taken whole or not at all.
+     - cfg_reset run: cfg_rst_n asserted in the cycle of the start-of-frame
+       beat, three cycles before and one after, each frame checked against
+       the model with the whole old or the whole new set. Passes
+       (run bench-2).

@@ -493,3 +493,124 @@ samples) at the start of a line and at each block-column boundary, at most
 ``2 * (NX + 1)`` reads a lane a line. Row ``r`` is last read at input line
 ``32r + 47`` by the input side, ``32r + 50`` by the level lane and
 ``32r + 51`` by the output side.
+
+Latency and storage by pyramid depth
+------------------------------------
+
+``DELAY`` is 20 cycles from the internal beat to the output of the pyramid,
+and 26 cycles from the input pins to the output pins, for both depths.
+
+=================  =================  ==================  ======================  ================
+``PYRAMID_LEVELS``  ``LAG``            latency at 1,433    latency at 1,406        pyramid words
+=================  =================  ==================  ======================  ================
+3                  4 lines            5,758 cycles        5,650 cycles            2,900 of 3,584
+2                  1 line             1,459 cycles        1,432 cycles            1,084 of 3,584
+=================  =================  ==================  ======================  ================
+
+The limit is 12 lines plus 64 cycles, 17,260 cycles at 1,433 cycles a line.
+The 5,758 cycles at three levels were measured by the testbench's workload
+run. ``PYRAMID_LEVELS`` is 3, the planned depth, which also comes nearest
+the planned size of about 36,000 placed instances (section Sizes and
+margins).
+
+Floorplan
+---------
+
+The core is 2,519.9 x 1,574.9 um, a rectangle of 1.6:1, inside a die of
+2,530.0 x 1,585.8 um. The ten SRAMs stand in two rows of five, turned 90
+degrees, so that each is 416.54 um wide and 683.1 um tall. The south row is
+turned MYR90 and the north row R90, so that the port-0 control pins of every
+macro face the central channel, dout1 lines the west side and dout0 the east
+side of each macro.
+
+=====================  ======================================================
+item                   size
+=====================  ======================================================
+south corridor         16.1 um between the south core edge and the macros
+north corridor         13.2 um between the macros and the north core edge
+central channel        179.4 um, west to east
+vertical channels      75 um between the macros of a row
+end strips             68.6 um at the west and east ends
+halo                   10 um around every macro
+=====================  ======================================================
+
+The corridors carry the edge pins to the channel mouths and reach the
+port-1 control pins on the outer short edge of each macro. They are kept
+free of cells by hard blockages. The top edge of every macro lies 0.8 um
+above a multiple of 6.9 um, which lets the router reach its pins. Soft
+blockages keep the mouths of the vertical channels free for wires.
+
+=========  ================  ====================
+column     north row         south row
+=========  ================  ====================
+1 (west)   A                 C
+2          B                 P0
+3          P1                P2
+4          P3                P4
+5 (east)   P5                P6
+=========  ================  ====================
+
+SRAMs A and C sit at the west end beside the video input and the upsampler,
+B beside the block units, and the pyramid SRAMs follow toward the east, with
+the B delay stores P0, P1 and P2 nearest the middle. The video input pins
+lie on the west edge at the central channel, the fused output pins on the
+east edge at the central channel, the register port on the north edge above
+the block units, and the clock and test pins at the middle of the south
+edge, from where the corridor leads to the nearest channel mouth.
+
+Each read-capture register of an SRAM wrapper is placed beside the data pin
+that feeds it, just outside the halo, and each second synchronizer stage
+beside its first stage.
+
+Power grid
+~~~~~~~~~~
+
+Standard-cell rails run on met1, with met4 straps across the core and met5
+straps in the central channel. The SRAM's met4 supply bars lie along its
+short edges and run east to west after the turn, parallel to met5, so a met5
+strap is laid on each bar at both ends of every macro and crosses the met4
+straps of the channels. Signals route on met1 to met4.
+
+Clocking
+~~~~~~~~
+
+``pix_clk`` enters at the middle of the south edge, runs along the corridor
+to the nearest channel mouth, and a trunk along the central channel feeds the
+register tree and the 20 SRAM clock pins. Insertion delay must stay within
+3.5 ns and skew within 0.6 ns at every corner, the port-1 clock pins at the
+far ends of the macros included. The block units run on a clock gated by
+``vnf_clock_gate`` while they have no job, and synthesis maps the enables
+of other register groups to the same clock-gate cell. ``cfg_clk`` has a tree
+of its own for the register port.
+
+The design is signed off as one flat level, so the sign-off's timing is its
+flat timing.
+
+Sizes and margins
+-----------------
+
+==============================================  ===================  ===================
+item                                            value                margin or limit
+==============================================  ===================  ===================
+line period at 86 MHz, 60 frames/s, 1,000 lines  1,433 cycles         1,280 active
+horizontal blanking                             153 cycles           at least 64
+horizontal blanking, 1,406-cycle mode           126 cycles           at least 64
+vertical blanking, 981-line mode                21 line periods      at least 20
+pyramid schedule per line                       ``W + 24`` cycles    next line at ``W + 64``
+block work per block row (40 blocks)            3,107 cycles         4,000, and 45,856 until the next row
+block work per block                            77.7 cycles          100
+end-of-frame tail at 40 x 30 blocks             9,400 cycles         28,120 (20 lines of 1,406)
+flush lines                                     4 line periods       inside the tail's wait
+input-to-output latency                         5,758 cycles         17,260
+pyramid storage                                 2,900 words          3,584
+SRAM A                                          280 words            512
+SRAM B                                          480 words            512
+SRAM C                                          300 words            512
+SRAM read path at 90 MHz                        5.56 ns from the     clock-to-data 0.58 ns
+                                                falling edge         with its 10% derate
+register port budget                            22.5 ns in and out   of 50 ns
+==============================================  ===================  ===================
+
+The block-unit figures were measured in unit simulation at 40 x 30 blocks
+and the latency in the testbench's workload run. The cell counts and placed
+figures are recorded with their runs in runs/.
