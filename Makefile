@@ -16,7 +16,7 @@ SETUP = flow/setup.tcl
 SDC = constraints/func.sdc constraints/shift.sdc
 OUTLINE = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_UTILIZATION=$(CORE_UTILIZATION)
 
-.PHONY: synth floorplan pdn place flow-check ci-flow early test model-test cases bench mutants FORCE
+.PHONY: synth floorplan pdn place flow-check ci-flow early picture test model-test cases bench mutants FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -65,6 +65,12 @@ ci-flow: place
 	$(MAKE) flow-check
 	$(MAKE) early
 
+# layout picture of the placed database, cells coloured by unit where their names keep it
+picture: $(FLOW_DIR)/4_place.odb
+	PICTURE_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd listing=$(FLOW_DIR)/reports/picture.txt \
+	    -rd scratch=$(FLOW_DIR)/picture.gds -rd image=runs/place.png -rd width=1200 -rd height=780
+
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
 
@@ -85,5 +91,35 @@ bench: cases
 
 mutants: cases
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
+
+# own checks
+# own-latency reads the logs of the last make bench, and OWN_NETLIST adds a gate-level reset run
+OWN_NETLIST ?=
+OWN_ODB ?= $(FLOW_DIR)/4_place.odb
+OWN_BENCH_LOGS ?= build/signoff/bench/bench
+
+.PHONY: own-checks own-reset own-latency own-utilization coverage
+
+own-checks: own-reset own-latency own-utilization
+
+own-reset:
+	$(PYTHON) scripts/reset_x.py
+	$(if $(OWN_NETLIST),$(PYTHON) scripts/reset_x.py --netlist $(OWN_NETLIST))
+
+own-latency:
+	$(PYTHON) scripts/latency.py $(OWN_BENCH_LOGS)
+
+own-utilization:
+	@mkdir -p build/own
+	@UTILIZATION_DB=$(OWN_ODB) $(OPENROAD) scripts/utilization.tcl > build/own/utilization.log 2>&1; \
+	    status=$$?; grep '^UTILIZATION' build/own/utilization.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^UTILIZATION PASS$$' build/own/utilization.log; then \
+	        grep -q '^UTILIZATION FAIL' build/own/utilization.log || \
+	            echo "UTILIZATION FAIL: openroad stopped with status $$status, see build/own/utilization.log"; \
+	        exit 1; \
+	    fi
+
+coverage: cases
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 FORCE:

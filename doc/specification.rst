@@ -272,7 +272,9 @@ beats on consecutive cycles. At a constant line period the input-to-output
 latency is therefore ``LAG * P + DELAY`` cycles for every pixel. At 1,433
 cycles per line and three levels it is ``5,732 + DELAY``, within the limit of
 12 lines plus 64 cycles (17,260 cycles). A TVALID gap inside an input line is
-reproduced in the output line that it drives.
+reproduced in the output line that it drives. The line timer is 16 bits
+wide, so the line period must stay below 65,536 cycles for the flush lines
+to keep this timing.
 
 Frame-to-frame state
 --------------------

@@ -489,7 +489,8 @@ def vblank_run():
     width and the line period, not on the height, so 1280 x 160 frames load
     the tail as a full frame does in a ninth of the time. Lines of 1,433 and
     of 1,406 cycles are both run at 21 line periods from the start of the
-    last line to the next start of frame.
+    last line to the next start of frame. The last frame follows a blanking
+    of 70,000 cycles, longer than the core's 16-bit line timer counts.
     """
     case = Case("vblank", flags=MAP_TIMING)
     case.bring_up(parameters(1280, 160))
@@ -504,6 +505,9 @@ def vblank_run():
         frame = case.frame(frames.next(64, 64), 128, gap_lines=22 if index == 0 else MIN_GAP_LINES)
         case.wait_pos(frame, 2)
         case.check_readback(frame)
+    frame = case.frame(frames.next(64, 64), 128, gap_cycles=70_000)
+    case.wait_pos(frame, 2)
+    case.check_readback(frame)
     return case
 
 
@@ -820,8 +824,10 @@ def errors_run():
     good()
 
     # one frame for each error, then two good frames
+    # the second is a first line of one beat, which carries TUSER and TLAST together
     plans = [
         (dict(outcome="fail", error=(SHORT, 10, 100, 0)), SHORT_LINE, 0x3F),
+        (dict(outcome="fail", error=(SHORT, 0, 1, 0)), SHORT_LINE, 0x3F),
         (dict(outcome="fail", error=(LONG, 12, 20, 0)), LONG_LINE, 0x3F),
         (dict(outcome="fail", error=(GAP, 15, 50, 6)), TVALID_GAP, 0x3F),
         (dict(outcome="fail", error=(HBLANK, 20, 0, 40)), BLANKING, 0x3F),
