@@ -137,19 +137,24 @@ module vnf_weight_upsample (
         end
     end
 
-    // read tags, aligned with the read data
+    // read tags, aligned with the read data and then with the held byte
     reg        data_first_0;
     reg        data_second_0;
     reg        data_first_1;
     reg        data_second_1;
+    reg        data_first_2;
+    reg        data_second_2;
     reg  [1:0] data_lane_0;
     reg  [1:0] data_lane_1;
+    reg  [1:0] data_lane_2;
     reg  [1:0] data_byte_0;
-    reg  [1:0] data_byte_1;
+    reg  [3:0] data_select_1;
     reg  [4:0] data_fraction_0;
     reg  [4:0] data_fraction_1;
+    reg  [4:0] data_fraction_2;
     reg        data_generation_0;
     reg        data_generation_1;
+    reg        data_generation_2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -157,43 +162,64 @@ module vnf_weight_upsample (
             data_second_0 <= 1'b0;
             data_first_1 <= 1'b0;
             data_second_1 <= 1'b0;
+            data_first_2 <= 1'b0;
+            data_second_2 <= 1'b0;
         end else begin
             data_first_0 <= request_first;
             data_second_0 <= request_second;
             data_first_1 <= data_first_0;
             data_second_1 <= data_second_0;
+            data_first_2 <= data_first_1;
+            data_second_2 <= data_second_1;
         end
     end
 
     always @(posedge clk) begin
         data_lane_0 <= request_lane;
         data_lane_1 <= data_lane_0;
+        data_lane_2 <= data_lane_1;
         data_byte_0 <= request_byte;
-        data_byte_1 <= data_byte_0;
+        data_select_1 <= 4'b0001 << data_byte_0;
         data_fraction_0 <= request_fraction;
         data_fraction_1 <= data_fraction_0;
+        data_fraction_2 <= data_fraction_1;
         data_generation_0 <= request_generation;
         data_generation_1 <= data_generation_0;
+        data_generation_2 <= data_generation_1;
+    end
+
+    // held map byte
+    // the read data crosses the die from the SRAM capture register, so the
+    // byte is selected and registered a cycle ahead of the blend
+    reg  [7:0] map_byte;
+
+    always @(posedge clk) begin
+        map_byte <= ({8{data_select_1[0]}} & sram_c_rdata1[7:0])
+                  | ({8{data_select_1[1]}} & sram_c_rdata1[15:8])
+                  | ({8{data_select_1[2]}} & sram_c_rdata1[23:16])
+                  | ({8{data_select_1[3]}} & sram_c_rdata1[31:24]);
     end
 
     // vertical blend of the two block rows
-    wire [7:0]  map_byte = sram_c_rdata1[8 * data_byte_1 +: 8];
-    wire [5:0]  upper_share = 6'd32 - {1'b0, data_fraction_1};
+    // the upper part carries the rounding offset of the weight (16, which is
+    // 512 in the lane sums), so the lanes take the weight from the top bits
+    // of their sums without an adder
+    wire [5:0]  upper_share = 6'd32 - {1'b0, data_fraction_2};
     reg  [12:0] upper_part;
-    wire [12:0] lower_part = data_fraction_1 * map_byte;
+    wire [12:0] lower_part = data_fraction_2 * map_byte;
 
     always @(posedge clk) begin
-        if (data_first_1) begin
-            upper_part <= upper_share * map_byte;
+        if (data_first_2) begin
+            upper_part <= upper_share * map_byte + 13'd16;
         end
     end
 
     assign fetch_value = upper_part + lower_part;
 
-    assign fetch_done[0] = data_second_1 & (data_lane_1 == 2'd0);
-    assign fetch_done[1] = data_second_1 & (data_lane_1 == 2'd1);
-    assign fetch_done[2] = data_second_1 & (data_lane_1 == 2'd2);
-    assign fetch_done_generation = data_generation_1;
+    assign fetch_done[0] = data_second_2 & (data_lane_2 == 2'd0);
+    assign fetch_done[1] = data_second_2 & (data_lane_2 == 2'd1);
+    assign fetch_done[2] = data_second_2 & (data_lane_2 == 2'd2);
+    assign fetch_done_generation = data_generation_2;
 
 endmodule
 

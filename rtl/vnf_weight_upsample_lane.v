@@ -22,7 +22,7 @@ module vnf_weight_upsample_lane #(
     output reg  [4:0]  block_row1,
     output reg  [4:0]  row_fraction,
     output reg  [5:0]  block_column,
-    output reg  [7:0]  weight
+    output wire [7:0]  weight
 );
 
     // vertical position of the row between block centres
@@ -33,7 +33,6 @@ module vnf_weight_upsample_lane #(
 
     // column state
     reg               initialized;
-    reg               next_valid;
     reg  [12:0]       next_value;
     reg  [12:0]       right_value;
     reg  signed [13:0] slope;
@@ -45,24 +44,17 @@ module vnf_weight_upsample_lane #(
     wire [17:0] slope_step = (STEP == 2) ? {{3{slope[13]}}, slope, 1'b0} : {{4{slope[13]}}, slope};
     wire [17:0] sum_step = sum + slope_step;
     wire [17:0] sum_boundary = {right_value, 5'd0};
-    wire [17:0] sum_first = {next_value, 5'd0};
     wire [17:0] sum_next = boundary ? sum_boundary : sum_step;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    // the weight is the rounded sum above its ten fraction bits
-    wire [17:0] sum_rounded = sum_next + 18'd512;
-    wire [17:0] first_rounded = sum_first + 18'd512;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [5:0]  last_column = blocks_x - 6'd1;
     wire        fresh_done = fetch_done & (fetch_done_generation == fetch_generation);
+    wire        first_done = ~initialized & fresh_done;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_request <= 1'b0;
             fetch_generation <= 1'b0;
             initialized <= 1'b0;
-            next_valid <= 1'b0;
             block_row0 <= 5'd0;
             block_row1 <= 5'd0;
             row_fraction <= 5'd0;
@@ -71,7 +63,6 @@ module vnf_weight_upsample_lane #(
             fetch_request <= map_in_use;
             fetch_generation <= ~fetch_generation;
             initialized <= 1'b0;
-            next_valid <= 1'b0;
             block_column <= 6'd0;
             if (above_first) begin
                 block_row0 <= 5'd0;
@@ -89,26 +80,22 @@ module vnf_weight_upsample_lane #(
         end else if (line_begin) begin
             fetch_request <= 1'b0;
             initialized <= 1'b0;
-            next_valid <= 1'b0;
         end else begin
             if (fetch_grant) begin
                 fetch_request <= 1'b0;
             end
 
-            // first column of the line
-            if (!initialized && next_valid) begin
+            // first column of the line, taken straight from the blend so
+            // that the input lane is ready for its first step
+            if (first_done) begin
                 initialized <= 1'b1;
-                next_valid <= 1'b0;
                 fetch_request <= 1'b1;
                 block_column <= 6'd1;
             end else if (initialized && step && boundary) begin
-                next_valid <= 1'b0;
                 fetch_request <= 1'b1;
                 if (block_column != last_column) begin
                     block_column <= block_column + 6'd1;
                 end
-            end else if (fresh_done) begin
-                next_valid <= 1'b1;
             end
         end
     end
@@ -124,21 +111,23 @@ module vnf_weight_upsample_lane #(
     always @(posedge clk) begin
         if (start) begin
             column_phase <= 5'd0;
-        end else if (!initialized && next_valid) begin
-            right_value <= next_value;
+        end else if (first_done) begin
+            right_value <= fetch_value;
             slope <= 14'sd0;
-            sum <= sum_first;
-            weight <= first_rounded[17:10];
+            sum <= {fetch_value, 5'd0};
         end else if (step) begin
             column_phase <= phase_next;
             sum <= sum_next;
-            weight <= sum_rounded[17:10];
             if (boundary) begin
                 right_value <= next_value;
                 slope <= $signed({1'b0, next_value}) - $signed({1'b0, right_value});
             end
         end
     end
+
+    // the sum carries the rounding offset of the map values (512, for at
+    // most 261,632 in 18 bits), so the weight is its top byte
+    assign weight = sum[17:10];
 
 endmodule
 
