@@ -1,5 +1,5 @@
-mutants-1 and mutants-2: mutant checks
-======================================
+mutants-1 to mutants-3: mutant checks
+=====================================
 
 Command: ``signoff run signoff/nolana_vnf.toml --only mutants -j 6``.
 
@@ -30,3 +30,12 @@ other three change nothing that a legal stream can show: a captured word of
 an abandoned frame is overwritten before use, a lane's step differs only
 inside a TVALID gap (a failed frame, whose output is not specified), and
 size_load is already 0 when the two-stage reset releases.
+
+mutants-3 ran after the upsampler change of commit da88ff0 (457 s with four
+jobs) and passed with the same bars. The draw moved with the changed text:
+the lane-step survivor left the draw, and one new survivor came in,
+``~early_start`` inverted in ``beat_flush`` of ``vnf_video_in``. It clears
+the flush flag of the flush beats, whose pixel fields are 0 in any case. The
+decimator then accumulates those beats into a block row past the last one,
+which is never completed, written to the history or read, so no output
+shows it.
