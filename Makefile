@@ -87,7 +87,7 @@ cases:
 	$(PYTHON) tests/cases/generate.py --out build/cases
 
 bench: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out build/signoff/bench
 
 mutants: cases
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants

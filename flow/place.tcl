@@ -75,6 +75,11 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name ${port}_input_buffer
 }
 repair_design
+
+# setup repair against the internal 90 MHz target, so that the tree, routing
+# and the later ECO start with margin at 86 MHz
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_tie_fanout -separation 5 $tie_master/HI
 repair_tie_fanout -separation 5 $tie_master/LO
 
