@@ -599,9 +599,9 @@ horizontal blanking                             153 cycles           at least 64
 horizontal blanking, 1,406-cycle mode           126 cycles           at least 64
 vertical blanking, 981-line mode                21 line periods      at least 20
 pyramid schedule per line                       ``W + 24`` cycles    next line at ``W + 64``
-block work per block row (40 blocks)            3,107 cycles         4,000, and 45,856 until the next row
-block work per block                            77.7 cycles          100
-end-of-frame tail at 40 x 30 blocks             9,400 cycles         28,120 (20 lines of 1,406)
+block work per block row (40 blocks)            3,147 cycles         4,000, and 45,856 until the next row
+block work per block                            78.7 cycles          100
+end-of-frame tail at 40 x 30 blocks             about 9,500 cycles   28,120 (20 lines of 1,406)
 flush lines                                     4 line periods       inside the tail's wait
 input-to-output latency                         5,758 cycles         17,260
 pyramid storage                                 2,900 words          3,584
@@ -614,5 +614,8 @@ register port budget                            22.5 ns in and out   of 50 ns
 ==============================================  ===================  ===================
 
 The block-unit figures were measured in unit simulation at 40 x 30 blocks
-and the latency in the testbench's workload run. The cell counts and placed
+(3,107 cycles a row and 9,400 for the tail), before the first guided-filter
+pass took one more cycle a block to split its covariance subtract, which
+adds 40 cycles a row. The latency was measured in the testbench's workload
+run. The cell counts and placed
 figures are recorded with their runs in runs/.

@@ -77,7 +77,7 @@ module vnf_guided_filter (
     localparam DONE = 2'd3;
 
     reg [1:0] state;
-    reg [4:0] step;
+    reg [5:0] step;
     reg [5:0] column;
     reg [5:0] count;
     reg [5:0] block;
@@ -95,13 +95,13 @@ module vnf_guided_filter (
                              (count == block_count) ? block_count - 6'd2 :
                              column + 6'd1;
     wire       last_count = (count == block_count + 6'd2);
-    wire column_end = (state == COLUMN) & (step == (second ? 5'd5 : 5'd11));
-    wire block_end = (state == BLOCK) & (step == (second ? 5'd10 : 5'd31));
+    wire column_end = (state == COLUMN) & (step == (second ? 6'd5 : 6'd11));
+    wire block_end = (state == BLOCK) & (step == (second ? 6'd10 : 6'd32));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            step <= 5'd0;
+            step <= 6'd0;
             column <= 6'd0;
             count <= 6'd0;
             block <= 6'd0;
@@ -116,7 +116,7 @@ module vnf_guided_filter (
                 IDLE: begin
                     if (pass_start) begin
                         state <= COLUMN;
-                        step <= 5'd0;
+                        step <= 6'd0;
                         column <= 6'd1;
                         count <= 6'd0;
                         block <= 6'd0;
@@ -124,18 +124,18 @@ module vnf_guided_filter (
                     end
                 end
                 COLUMN: begin
-                    step <= step + 5'd1;
+                    step <= step + 6'd1;
                     if (column_end) begin
-                        step <= 5'd0;
+                        step <= 6'd0;
                         count <= count + 6'd1;
                         column <= next_column;
                         state <= (count <= 6'd1) ? COLUMN : BLOCK;
                     end
                 end
                 BLOCK: begin
-                    step <= step + 5'd1;
+                    step <= step + 6'd1;
                     if (block_end) begin
-                        step <= 5'd0;
+                        step <= 6'd0;
                         block <= block + 6'd1;
                         state <= last_count ? DONE : COLUMN;
                     end
@@ -161,9 +161,9 @@ module vnf_guided_filter (
 
     // column reads
     // The first pass reads every other cycle so that each word feeds two products.
-    wire read_above = (state == COLUMN) & (step == 5'd0);
-    wire read_row = (state == COLUMN) & (step == (second ? 5'd1 : 5'd2));
-    wire read_below = (state == COLUMN) & (step == (second ? 5'd2 : 5'd4));
+    wire read_above = (state == COLUMN) & (step == 6'd0);
+    wire read_row = (state == COLUMN) & (step == (second ? 6'd1 : 6'd2));
+    wire read_below = (state == COLUMN) & (step == (second ? 6'd2 : 6'd4));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -205,13 +205,13 @@ module vnf_guided_filter (
     wire signed [21:0] read_b = {{2{sram_b_rdata1[19]}}, sram_b_rdata1[19:0]};
     wire signed [12:0] read_0 = second ? read_a : {5'd0, read_guide};
     wire signed [21:0] read_1 = second ? read_b : {14'd0, read_raw};
-    wire               column_data = (state == COLUMN) & (second ? (step >= 5'd3) : (step == 5'd3 || step == 5'd5 || step == 5'd7));
-    wire               column_first = (state == COLUMN) & (step == 5'd3);
-    wire               square_ready = (state == COLUMN) & ~second & (step == 5'd6 || step == 5'd8 || step == 5'd10);
-    wire               cross_ready = (state == COLUMN) & ~second & (step == 5'd7 || step == 5'd9 || step == 5'd11);
+    wire               column_data = (state == COLUMN) & (second ? (step >= 6'd3) : (step == 6'd3 || step == 6'd5 || step == 6'd7));
+    wire               column_first = (state == COLUMN) & (step == 6'd3);
+    wire               square_ready = (state == COLUMN) & ~second & (step == 6'd6 || step == 6'd8 || step == 6'd10);
+    wire               cross_ready = (state == COLUMN) & ~second & (step == 6'd7 || step == 6'd9 || step == 6'd11);
 
     always @(posedge clk) begin
-        if (state == COLUMN && step == 5'd0) begin
+        if (state == COLUMN && step == 6'd0) begin
             left_0 <= center_0;
             left_1 <= center_1;
             left_2 <= center_2;
@@ -229,10 +229,10 @@ module vnf_guided_filter (
             right_2 <= {10'd0, sram_b_rdata0[15:8]};
         end
         if (square_ready) begin
-            right_2 <= (step == 5'd6) ? product[17:0] : right_2 + product[17:0];
+            right_2 <= (step == 6'd6) ? product[17:0] : right_2 + product[17:0];
         end
         if (cross_ready) begin
-            right_3 <= (step == 5'd7) ? product[17:0] : right_3 + product[17:0];
+            right_3 <= (step == 6'd7) ? product[17:0] : right_3 + product[17:0];
         end
     end
 
@@ -244,7 +244,7 @@ module vnf_guided_filter (
     reg [7:0]         guide;
 
     always @(posedge clk) begin
-        if (state == BLOCK && step == 5'd0) begin
+        if (state == BLOCK && step == 6'd0) begin
             sum_0 <= {{2{left_0[12]}}, left_0} + {{2{center_0[12]}}, center_0} + {{2{right_0[12]}}, right_0};
             sum_1 <= {{2{left_1[21]}}, left_1} + {{2{center_1[21]}}, center_1} + {{2{right_1[21]}}, right_1};
             sum_2 <= {2'd0, left_2} + {2'd0, center_2} + {2'd0, right_2};
@@ -257,38 +257,56 @@ module vnf_guided_filter (
     reg [22:0]        variance;
     reg [22:0]        denominator;
     reg signed [23:0] covariance;
+    reg               covariance_carry;
     reg signed [10:0] slope;
     reg signed [23:0] offset_numerator;
 
     wire               first_pass_block = (state == BLOCK) & ~second;
     wire [22:0]        sum_2_times_9 = {sum_2, 3'd0} + {3'd0, sum_2};
-    wire signed [23:0] sum_3_times_9 = {1'b0, sum_3, 3'd0} + {4'd0, sum_3};
     wire [22:0]        covariance_magnitude = covariance[23] ? -covariance[22:0] : covariance[22:0];
     wire [9:0]         slope_magnitude = (quotient > 16'd1023) ? 10'd1023 : quotient[9:0];
     wire [19:0]        offset = product[35:16] + {19'd0, product[15]};
 
     always @(posedge clk) begin
         if (first_pass_block) begin
-            if (step == 5'd5) begin
+            if (step == 6'd5) begin
                 variance <= sum_2_times_9 - product[22:0];
             end
-            if (step == 5'd6) begin
+            if (step == 6'd6) begin
                 denominator <= variance + {3'd0, gf_eps};
             end
-            if (step == 5'd7) begin
-                covariance <= sum_3_times_9 - product[23:0];
+
+            // 9 x sum_3 - sum_0 x sum_1 is formed a byte at a time to keep
+            // the adders after the product register narrow. The low byte of a
+            // wide product is final after the first pass through the array,
+            // a cycle before the rest, so the split costs one step.
+            if (step == 6'd1) begin
+                {covariance_carry, covariance[11:0]} <= {1'b0, sum_3[8:0], 3'd0} + {1'b0, sum_3[11:0]};
             end
+            if (step == 6'd2) begin
+                covariance[23:12] <= {1'b0, sum_3[19:9]} + {4'd0, sum_3[19:12]} + {11'd0, covariance_carry};
+            end
+            if (step == 6'd6) begin
+                {covariance_carry, covariance[7:0]} <= {1'b0, covariance[7:0]} - {1'b0, product[7:0]};
+            end
+            if (step == 6'd7) begin
+                {covariance_carry, covariance[15:8]} <= {1'b0, covariance[15:8]} - {1'b0, product[15:8]} - {8'd0, covariance_carry};
+            end
+            if (step == 6'd8) begin
+                covariance[23:16] <= covariance[23:16] - product[23:16] - {7'd0, covariance_carry};
+            end
+
             // the divider returns its quotient twelve cycles after the start
-            if (step == 5'd20) begin
+            if (step == 6'd21) begin
                 slope <= covariance[23] ? -$signed({1'b0, slope_magnitude}) : $signed({1'b0, slope_magnitude});
             end
-            if (step == 5'd25) begin
+            if (step == 6'd26) begin
                 offset_numerator <= {sum_1[15:0], 8'd0} - product[23:0];
             end
         end
     end
 
-    assign divide_start = first_pass_block & (step == 5'd8);
+    assign divide_start = first_pass_block & (step == 6'd9);
     assign dividend = {covariance_magnitude, 8'd0};
     assign divisor = denominator;
 
@@ -301,16 +319,16 @@ module vnf_guided_filter (
     wire [7:0]         weight = weight_full[16] ? 8'd0 : ((weight_full > 17'sd255) ? 8'd255 : weight_full[7:0]);
 
     always @(posedge clk) begin
-        if (second_pass_block && step == 5'd4) begin
+        if (second_pass_block && step == 6'd4) begin
             filter_sum <= product[23:0] + sum_1;
         end
     end
 
     // shared multiplier requests
-    assign multiply_start = (state == COLUMN && !second && step >= 5'd3 && step <= 5'd8) ||
-                            (first_pass_block && (step == 5'd1 || step == 5'd3 || step == 5'd21 || step == 5'd26)) ||
-                            (second_pass_block && (step == 5'd1 || step == 5'd5));
-    assign multiply_wide = (state == BLOCK) & ~(second & (step == 5'd1));
+    assign multiply_start = (state == COLUMN && !second && step >= 6'd3 && step <= 6'd8) ||
+                            (first_pass_block && (step == 6'd1 || step == 6'd3 || step == 6'd22 || step == 6'd27)) ||
+                            (second_pass_block && (step == 6'd1 || step == 6'd5));
+    assign multiply_wide = (state == BLOCK) & ~(second & (step == 6'd1));
 
     reg signed [24:0] operand_a;
     reg [15:0]        operand_b;
@@ -322,15 +340,15 @@ module vnf_guided_filter (
             operand_b = step[0] ? {8'd0, read_guide} : {8'd0, read_raw};
         end else if (!second) begin
             case (step)
-                5'd1: begin
+                6'd1: begin
                     operand_a = {{10{sum_0[14]}}, sum_0};
                     operand_b = {1'b0, sum_0};
                 end
-                5'd3: begin
+                6'd3: begin
                     operand_a = {{10{sum_0[14]}}, sum_0};
                     operand_b = sum_1[15:0];
                 end
-                5'd21: begin
+                6'd22: begin
                     operand_a = {{14{slope[10]}}, slope};
                     operand_b = {1'b0, sum_0};
                 end
@@ -340,7 +358,7 @@ module vnf_guided_filter (
                 end
             endcase
         end else begin
-            if (step == 5'd1) begin
+            if (step == 6'd1) begin
                 operand_a = {{10{sum_0[14]}}, sum_0};
                 operand_b = {8'd0, guide};
             end else begin
@@ -354,8 +372,8 @@ module vnf_guided_filter (
     assign multiply_b = operand_b;
 
     // sram b port 0: row history writes, first-pass results, guide reads
-    wire coefficient_write = first_pass_block & (step == 5'd30);
-    wire guide_read = (state == COLUMN) & second & (step == 5'd0);
+    wire coefficient_write = first_pass_block & (step == 6'd31);
+    wire guide_read = (state == COLUMN) & second & (step == 6'd0);
 
     assign sram_b_wmask0 = 4'hf;
 
@@ -382,7 +400,7 @@ module vnf_guided_filter (
     end
 
     // sram c port 0: map writes
-    wire map_write = second_pass_block & (step == 5'd9);
+    wire map_write = second_pass_block & (step == 6'd9);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

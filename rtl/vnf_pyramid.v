@@ -187,8 +187,6 @@ module vnf_pyramid #(
     reg  [1:0]  slot_upper;
     reg  [1:0]  slot_lower;
     reg         slot_r1_read;
-    reg  [10:0] ring_write_base;
-    reg  [10:0] ring_read_base;
 
     wire        line_stop = frame_abort;
     wire [10:0] line_end = frame_width + LINE_CYCLES;
@@ -225,8 +223,6 @@ module vnf_pyramid #(
             slot_upper <= (next_level_slot == 2'd2) ? 2'd0 : next_level_slot + 2'd1;
             slot_lower <= (next_level_slot == 2'd0) ? 2'd2 : next_level_slot - 2'd1;
             slot_r1_read <= next_line[1];
-            ring_write_base <= next_ring_base;
-            ring_read_base <= (ring_skew_step < ring_size) ? ring_skew_step : ring_skew_wrap;
         end
     end
 
@@ -253,9 +249,12 @@ module vnf_pyramid #(
     wire       ps_write_issue;
     wire [8:0] ps_write_word;
     wire       b_write_issue;
-    wire [8:0] b_write_word;
     wire       b_read_issue;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // the B ring pointers stand in for the word numbers
+    wire [8:0] b_write_word;
     wire [8:0] b_read_word;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire       g1_write_issue;
     wire [8:0] g1_write_word;
     wire       r1_write_issue;
@@ -277,7 +276,7 @@ module vnf_pyramid #(
         .issue (ps_write_issue), .issue_word (ps_write_word)
     );
 
-    vnf_pyramid_stream #(.PERIOD(4), .PHASE(12)) u_b_write (
+    vnf_pyramid_stream #(.PERIOD(4), .PHASE(13)) u_b_write (
         .clk (clk), .rst_n (rst_n), .line_start (line_start), .line_stop (line_stop),
         .enable (input_line), .words (quarter_width),
         .issue (b_write_issue), .issue_word (b_write_word)
@@ -314,12 +313,30 @@ module vnf_pyramid #(
     );
 
     // B ring of LAG lines and 16 words of skew
-    wire [10:0] ring_write_sum = ring_write_base + {2'd0, b_write_word};
-    wire [10:0] ring_write_wrap = ring_write_sum - ring_size;
-    wire [10:0] ring_write = (ring_write_sum < ring_size) ? ring_write_sum : ring_write_wrap;
-    wire [10:0] ring_read_sum = ring_read_base + {2'd0, b_read_word};
-    wire [10:0] ring_read_wrap = ring_read_sum - ring_size;
-    wire [10:0] ring_read = (ring_read_sum < ring_size) ? ring_read_sum : ring_read_wrap;
+    // Each pointer holds the ring address of the stream's next word and steps
+    // with its count, so the SRAM controls need no adder in the issue cycle.
+    // The pointers assume that the ring size stays put while the streams
+    // run, which holds because a frame start follows the last line by the
+    // blanking or comes after the line stop of an abort.
+    reg  [10:0] ring_write;
+    reg  [10:0] ring_read;
+
+    wire [10:0] ring_write_step = ring_write + 11'd1;
+    wire [10:0] ring_read_step = ring_read + 11'd1;
+
+    always @(posedge clk) begin
+        if (line_start) begin
+            ring_write <= next_ring_base;
+            ring_read <= (ring_skew_step < ring_size) ? ring_skew_step : ring_skew_wrap;
+        end else if (!line_stop) begin
+            if (b_write_issue) begin
+                ring_write <= (ring_write_step == ring_size) ? 11'd0 : ring_write_step;
+            end
+            if (b_read_issue) begin
+                ring_read <= (ring_read_step == ring_size) ? 11'd0 : ring_read_step;
+            end
+        end
+    end
 
     // difference and luma of the beat
     reg signed [8:0] difference [1:7];
@@ -378,17 +395,29 @@ module vnf_pyramid #(
     end
 
     // blend base at the input side
-    // B is within 0 to 255, so the low eight bits of the scaled difference suffice
-    wire [7:0] base_scaled;
-    wire [7:0] base_sum = luma[7] + base_scaled;
-    reg         [7:0] base [0:3];
-
-    vnf_pyramid_mulw #(.VALUE_BITS(9), .RESULT_BITS(8)) u_base_mulw (
-        .weight (weight_input), .value (difference[7]), .result (base_scaled)
-    );
+    // Y + mulw(W0, D) is formed over two stages from the products of the two
+    // weight nibbles. The luma and the rounding offset ride with the low
+    // nibble, whose bits under bit 4 carry nothing into the sum. B is within
+    // 0 to 255, so twelve bits of each part suffice.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [17:0] base_low_full = $signed({1'b0, weight_input[3:0]}) * difference[7] + $signed({2'd0, luma[7], 8'd128});
+    wire signed [12:0] base_high_full = $signed({1'b0, weight_input[7:4]}) * difference[7];
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg         [11:0] base_low;
+    reg         [11:0] base_high;
 
     always @(posedge clk) begin
-        base[0] <= base_sum;
+        base_low <= base_low_full[15:4];
+        base_high <= base_high_full[11:0];
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [11:0] base_sum = base_low + base_high;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg         [7:0]  base [0:3];
+
+    always @(posedge clk) begin
+        base[0] <= base_sum[11:4];
         base[1] <= base[0];
         base[2] <= base[1];
         base[3] <= base[2];
