@@ -16,12 +16,18 @@ SETUP = flow/setup.tcl
 SDC = constraints/func.sdc constraints/shift.sdc
 OUTLINE = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_UTILIZATION=$(CORE_UTILIZATION)
 
-.PHONY: synth floorplan pdn place flow-check ci-flow early picture test model-test cases bench mutants FORCE
+.PHONY: synth floorplan pdn place scan cts global-route route final gds flow-check ci-flow early picture test model-test cases bench mutants FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+scan: $(FLOW_DIR)/5_1_scan.odb
+cts: $(FLOW_DIR)/5_2_cts.odb
+global-route: $(FLOW_DIR)/5_3_global_route.odb
+route: $(FLOW_DIR)/5_4_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # stages rerun when the digest of their inputs changes
 $(FLOW_DIR)/synth.hash: FORCE
@@ -35,6 +41,21 @@ $(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/2_floorplan.odb FORCE
 
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
+
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/4_place.odb flow/scan.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
+
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/5_1_scan.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_1_scan.odb flow/cts.tcl flow/clock.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
+
+$(FLOW_DIR)/global_route.hash: $(FLOW_DIR)/5_2_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_2_cts.odb flow/global_route.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
+
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/5_3_global_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_3_global_route.odb flow/route.tcl $(SETUP) THREADS=$(THREADS)
+
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_4_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_4_route.odb flow/finish.tcl $(SETUP) THREADS=$(THREADS)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 	@mkdir -p $(LOGS)
@@ -55,6 +76,87 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.hash
 	$(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || (tail -20 $(LOGS)/4_place.log; exit 1)
 	@cat $(FLOW_DIR)/reports/place.txt
 
+$(FLOW_DIR)/5_1_scan.odb: $(FLOW_DIR)/scan.hash
+	$(OPENROAD) flow/scan.tcl > $(LOGS)/5_1_scan.log 2>&1 || (tail -20 $(LOGS)/5_1_scan.log; exit 1)
+	@cat $(FLOW_DIR)/reports/scan.txt
+
+$(FLOW_DIR)/5_2_cts.odb: $(FLOW_DIR)/cts.hash
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/5_2_cts.log 2>&1 || (tail -20 $(LOGS)/5_2_cts.log; exit 1)
+	@cat $(FLOW_DIR)/reports/cts.txt
+
+$(FLOW_DIR)/5_3_global_route.odb: $(FLOW_DIR)/global_route.hash
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/5_3_global_route.log 2>&1 || (tail -20 $(LOGS)/5_3_global_route.log; exit 1)
+	@cat $(FLOW_DIR)/reports/global_route.txt
+
+$(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/route.hash
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_4_route.log 2>&1 || (tail -20 $(LOGS)/5_4_route.log; exit 1)
+	@cat $(FLOW_DIR)/reports/route.txt
+
+# the DEF is written beside the database and the netlist
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.hash
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	@cat $(FLOW_DIR)/reports/finish.txt
+
+# GDS from the DEF, with the kit's cells and the SRAM. The run-time layer
+# technology names its LEF files by absolute path, since a relative one counts
+# from the DEF's folder and a miss loses the vias with only a warning.
+KLAYOUT_TECH = $(FLOW_DIR)/klayout.lyt
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	    --output $(KLAYOUT_TECH) --reference-dir $(FLOW_DIR) \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	    $(abspath $(FLOW_DIR)/views/$(SRAM_MASTER).lef)
+	klayout -zz -rd design_name=nolana_vnf -rd in_def=$(FLOW_DIR)/6_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds" \
+	    -rd seal_file="" -rd out_file=$(@:.gds=.part.gds) -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@! grep -E '^\[(ERROR|WARNING)\]' $(LOGS)/6_gds.log
+	mv $(@:.gds=.part.gds) $@
+
+# hand-off views
+VIEWS = $(FLOW_DIR)/handoff
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: views views-timing
+views: $(FLOW_DIR)/6_final.gds views-timing
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_DIR)/6_final.gds $(VIEWS)/nolana_vnf.gds
+	@ls -l $(VIEWS)
+
+views-timing: $(VIEWS)/nolana_vnf.lef
+
+$(VIEWS)/nolana_vnf.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(VIEWS)
+	for corner in $(CORNERS); do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 || \
+	        { tail -20 $(LOGS)/7_views_$$corner.log; rm -f $@; exit 1; }; \
+	    for view in nolana_vnf_$$corner.spef nolana_vnf_$$corner.lib; do \
+	        test -s $(VIEWS)/$$view || { echo "no $(VIEWS)/$$view"; rm -f $@; exit 1; }; \
+	    done; \
+	done
+	@for view in nolana_vnf.lef nolana_vnf.sdc nolana_vnf.v; do \
+	    test -s $(VIEWS)/$$view || { echo "no $(VIEWS)/$$view"; rm -f $@; exit 1; }; \
+	done
+
+# own checks on the final database: clock insertion delay and skew at every
+# corner, and a shift through every scan chain on the final netlist
+.PHONY: clock-check scan-check
+clock-check: $(FLOW_DIR)/6_final.odb views-timing
+	@for corner in $(CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(VIEWS)/nolana_vnf_$$corner.spef \
+	        $(OPENROAD) flow/check_clock.tcl \
+	        > $(LOGS)/clock_check_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|clock)' $(LOGS)/clock_check_$$corner.log; \
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS$$' $(LOGS)/clock_check_$$corner.log || exit 1; \
+	done
+
+scan-check: $(FLOW_DIR)/6_final.odb
+	$(PYTHON) tests/scan/scan_shift.py --netlist $(FLOW_DIR)/6_final.v \
+	    --chains $(FLOW_DIR)/reports/scan_chains.txt --work $(FLOW_DIR)/scan_shift
+
 flow-check: $(FLOW_DIR)/4_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/flow_check.log | grep -E '^(PASS|FAIL|CHECK)'; \
 	    grep -q '^CHECK PASS$$' $(LOGS)/flow_check.log
@@ -66,10 +168,14 @@ ci-flow: place
 	$(MAKE) early
 
 # layout picture of the placed database, cells coloured by unit where their names keep it
-picture: $(FLOW_DIR)/4_place.odb
-	PICTURE_DB=$(FLOW_DIR)/4_place.odb $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+# PICTURE_STAGE picks a later database, for example PICTURE_STAGE=6_final
+PICTURE_STAGE ?= 4_place
+PICTURE_IMAGE ?= runs/$(subst 4_place,place,$(PICTURE_STAGE)).png
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_DB=$(FLOW_DIR)/$(PICTURE_STAGE).odb $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	klayout -zz -r flow/picture.py -rd listing=$(FLOW_DIR)/reports/picture.txt \
-	    -rd scratch=$(FLOW_DIR)/picture.gds -rd image=runs/place.png -rd width=1200 -rd height=780
+	    -rd scratch=$(FLOW_DIR)/picture.gds -rd image=$(PICTURE_IMAGE) -rd width=1200 -rd height=780
 
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
@@ -121,5 +227,18 @@ own-utilization:
 
 coverage: cases
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+# full sign-off run: cases, flow to GDS, views, the signoff command and the own
+# checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) cases || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) scan-check || status=1; \
+	$(MAKE) clock-check || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 FORCE:

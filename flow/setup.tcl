@@ -86,9 +86,20 @@ set macro_top_offset 0.8
 # placement
 set place_density 0.62
 
+# clock tree and repair
+set hold_margin 0.05
+
 # routing
 set signal_layers {met1 met2 met3 met4}
 set supply_layers {met1 met4 met5}
+set diode_master sky130_fd_sc_hd__diode_2
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# parasitics and views
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rcx_rules(ss_100C_1v60) $rcx_dir/rules.openrcx.sky130A.max.calibre
+set rcx_rules(tt_025C_1v80) $rcx_dir/rules.openrcx.sky130A.nom.calibre
+set rcx_rules(ff_n40C_1v95) $rcx_dir/rules.openrcx.sky130A.min.calibre
 
 # floorplan check
 set max_utilization 60.0

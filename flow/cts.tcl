@@ -1,0 +1,51 @@
+source flow/setup.tcl
+
+read_stage $flow_dir/5_1_scan.odb
+read_constraints $pix_clk_target
+puts "threads $threads"
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
+
+# clock tree
+source flow/clock.tcl
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints $pix_clk_target
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $report_dir/cts_latency_before_repair.txt
+
+# timing repair
+# setup at the slow corner against the internal target, hold at the fast
+# corner with a margin, then hold once more with the shift constraints, whose
+# chain links from flop to flop the functional case analysis hides
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $sdc_shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+read_constraints $pix_clk_target
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set block [ord::get_db_block]
+set channel [open $report_dir/cts.txt w]
+puts $channel "instances [llength [$block getInsts]]"
+set scene [sta::find_scene $slow_corner]
+puts $channel "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+puts $channel "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+set scene [sta::find_scene $fast_corner]
+puts $channel "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+close $channel
+report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $report_dir/cts_paths.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 10 -digits 3 > $report_dir/cts_hold_paths.txt
+
+write_db $flow_dir/5_2_cts.odb

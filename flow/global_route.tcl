@@ -1,0 +1,39 @@
+source flow/setup.tcl
+
+read_stage $flow_dir/5_2_cts.odb
+set ::clock_tree_built 1
+read_constraints $pix_clk_target
+puts "threads $threads"
+
+# layers
+# signals on met1 to met4 and the clock on met3 and met4. The vertical
+# channels between the north macros need nearly all their met2 and met4
+# tracks, so only met1 keeps a large reserve for pin access.
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
+set layer_adjustments {met1 0.3 met2 0.1 met3 0.1 met4 0.0}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# overflow stops the stage
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# antennas
+repair_antennas $diode_master -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# reports
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set channel [open $report_dir/global_route.txt w]
+puts $channel "instances [llength [$block getInsts]]"
+set scene [sta::find_scene $slow_corner]
+puts $channel "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+puts $channel "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+set scene [sta::find_scene $fast_corner]
+puts $channel "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+close $channel
+report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -digits 3 > $report_dir/global_route_paths.txt
+
+write_db $flow_dir/5_3_global_route.odb

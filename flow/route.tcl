@@ -1,0 +1,25 @@
+source flow/setup.tcl
+
+read_stage $flow_dir/5_3_global_route.odb
+puts "threads $threads"
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
+
+# detailed route
+# the router keeps to met1 to met4, the supply straps own met5
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# counts
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+    set channel [open $report_dir/route_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+check_antennas -report_file $report_dir/route_antennas.txt
+set channel [open $report_dir/route.txt w]
+puts $channel "router_violations $violations"
+puts $channel "antenna_violations [ant::antenna_violation_count]"
+close $channel
+
+write_db $flow_dir/5_4_route.odb
