@@ -32,6 +32,7 @@ module vnf_weight_upsample (
     wire [14:0] block_row1;
     wire [14:0] row_fraction;
     wire [17:0] block_column;
+    wire [23:0] lane_map_weight;
 
     // lane 0 input side, lane 1 output side, lane 2 level samples
     genvar lane;
@@ -45,7 +46,6 @@ module vnf_weight_upsample (
                 .blocks_x              (blocks_x),
                 .blocks_y              (blocks_y),
                 .map_in_use            (map_in_use),
-                .default_weight        (default_weight),
                 .line_begin            (|lane_start),
                 .start                 (lane_start[lane]),
                 .row                   (lane_row[10 * lane + 9:10 * lane]),
@@ -60,8 +60,10 @@ module vnf_weight_upsample (
                 .block_row1            (block_row1[5 * lane + 4:5 * lane]),
                 .row_fraction          (row_fraction[5 * lane + 4:5 * lane]),
                 .block_column          (block_column[6 * lane + 5:6 * lane]),
-                .weight                (lane_weight[8 * lane + 7:8 * lane])
+                .weight                (lane_map_weight[8 * lane + 7:8 * lane])
             );
+
+            assign lane_weight[8 * lane + 7:8 * lane] = map_in_use ? lane_map_weight[8 * lane + 7:8 * lane] : default_weight;
         end
     endgenerate
 

@@ -8,7 +8,6 @@ module vnf_weight_upsample_lane #(
     input  wire [5:0]  blocks_x,
     input  wire [4:0]  blocks_y,
     input  wire        map_in_use,
-    input  wire [7:0]  default_weight,
     input  wire        line_begin,
     input  wire        start,
     input  wire [9:0]  row,
@@ -123,14 +122,6 @@ module vnf_weight_upsample_lane #(
                 right_value <= next_value;
                 slope <= $signed({1'b0, next_value}) - $signed({1'b0, right_value});
             end
-        end
-
-        // The default weight is held in the sum of a frame without a map,
-        // so the pixel path takes every weight straight from the sum. The
-        // flag settles a cycle after the frame start, well before the first
-        // step of the first line.
-        if (!map_in_use) begin
-            sum <= {default_weight, 10'd0};
         end
     end
 
