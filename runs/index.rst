@@ -16,7 +16,10 @@ coverage-1     f0cc9e7   coverage check       -                    -      -     
 place-1        9172f05   placement            -0.232 at 10.56 ns   -1.05  -       -         -      244,169 um2
 place-2        ef715e1+  placement            -2.786 at 10.56 ns   -54.4  -       -         -      246,062 um2
 mutants-3      da88ff0   mutant check         -                    -      -       -         -      -
-place-3        da88ff0   placement            PLACE3               -      -       -         -      PLACE3AREA
+place-3        da88ff0   placement            +0.006 at 10.56 ns   0      -       -         -      244,378 um2
+place-4        cbe7765   placement            -0.553 at 10.56 ns   -2.60  -       -         -      245,083 um2
+route-1        cbe7765+  global route         -0.693 at 10.56 ns   -2.02  +0.041  3,772     -      -
+place-5        d539e14   placement            +0.083 at 10.56 ns   0      -       -         -      244,905 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -24,4 +27,9 @@ select, which was replaced before it was committed.
 
 Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `mutants-1 to mutants-3 <mutants-1.rst>`_, `coverage-1 <coverage-1.rst>`_,
-`place-1 and place-2 <place-1.rst>`_, `place-3 <place-3.rst>`_.
+`place-1 and place-2 <place-1.rst>`_, `place-3 <place-3.rst>`_,
+`place-4 and place-5 <place-5.rst>`_, `route-1 <route-1.rst>`_.
+
+route-1 ran on cbe7765 with the stage scripts committed afterwards in
+029af5a. Its WNS is at the slow corner after the clock tree with estimated
+parasitics, and its hold at the fast corner.
