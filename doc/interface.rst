@@ -180,5 +180,8 @@ error in the cycle of its ``ERRORS`` clear  the bit is set again
 ``ERRORS`` read while errors arrive         returns the old or the new value of each bit
 SRAM port 0 write and port 1 read of one    never happens: every SRAM's writes and reads are scheduled
 address                                     to different addresses (specification, section Memories)
+weight-map write and read of one word       never in one cycle: a map row is written only after its
+                                            last read of the frame (specification, section Map order
+                                            in SRAM C)
 request in the first cycle after a reset    waits and is served once the synchronizer releases
 ==========================================  ============================================================

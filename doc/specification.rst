@@ -502,13 +502,14 @@ Latency and storage by pyramid depth
 ``DELAY`` is 20 cycles from the internal beat to the output of the pyramid,
 and 26 cycles from the input pins to the output pins, for both depths.
 
-=================  =================  ==================  ======================  ================
-``PYRAMID_LEVELS``  ``LAG``            latency at 1,433    latency at 1,406        pyramid words
-=================  =================  ==================  ======================  ================
-3                  4 lines            5,758 cycles        5,650 cycles            2,900 of 3,584
-2                  1 line             1,459 cycles        1,432 cycles            1,084 of 3,584
-=================  =================  ==================  ======================  ================
+==================  ========  ================  ================  ===============
+``PYRAMID_LEVELS``  ``LAG``   at 1,433 cycles   at 1,406 cycles   pyramid words
+==================  ========  ================  ================  ===============
+3                   4 lines   5,758 cycles      5,650 cycles      2,900 of 3,584
+2                   1 line    1,459 cycles      1,432 cycles      1,084 of 3,584
+==================  ========  ================  ================  ===============
 
+The middle columns give the input-to-output latency at each line period.
 The limit is 12 lines plus 64 cycles, 17,260 cycles at 1,433 cycles a line.
 The 5,758 cycles at three levels were measured by the testbench's workload
 run. ``PYRAMID_LEVELS`` is 3, the planned depth, which also comes nearest
@@ -591,27 +592,26 @@ flat timing.
 Sizes and margins
 -----------------
 
-==============================================  ===================  ===================
-item                                            value                margin or limit
-==============================================  ===================  ===================
-line period at 86 MHz, 60 frames/s, 1,000 lines  1,433 cycles         1,280 active
-horizontal blanking                             153 cycles           at least 64
-horizontal blanking, 1,406-cycle mode           126 cycles           at least 64
-vertical blanking, 981-line mode                21 line periods      at least 20
-pyramid schedule per line                       ``W + 24`` cycles    next line at ``W + 64``
-block work per block row (40 blocks)            3,147 cycles         4,000, and 45,856 until the next row
-block work per block                            78.7 cycles          100
-end-of-frame tail at 40 x 30 blocks             about 9,500 cycles   28,120 (20 lines of 1,406)
-flush lines                                     4 line periods       inside the tail's wait
-input-to-output latency                         5,758 cycles         17,260
-pyramid storage                                 2,900 words          3,584
-SRAM A                                          280 words            512
-SRAM B                                          480 words            512
-SRAM C                                          300 words            512
-SRAM read path at 90 MHz                        5.56 ns from the     clock-to-data 0.58 ns
-                                                falling edge         with its 10% derate
-register port budget                            22.5 ns in and out   of 50 ns
-==============================================  ===================  ===================
+===============================================  =============================  =========================================
+item                                             value                          margin or limit
+===============================================  =============================  =========================================
+line period at 86 MHz, 60 frames/s, 1,000 lines  1,433 cycles                   1,280 active
+horizontal blanking                              153 cycles                     at least 64
+horizontal blanking, 1,406-cycle mode            126 cycles                     at least 64
+vertical blanking, 981-line mode                 21 line periods                at least 20
+pyramid schedule per line                        W + 24 cycles                  next line at W + 64
+block work per block row (40 blocks)             3,147 cycles                   4,000, and 45,856 until the next row
+block work per block                             78.7 cycles                    100
+end-of-frame tail at 40 x 30 blocks              about 9,500 cycles             28,120 (20 lines of 1,406)
+flush lines                                      4 line periods                 inside the tail's wait
+input-to-output latency                          5,758 cycles                   17,260
+pyramid storage                                  2,900 words                    3,584
+SRAM A                                           280 words                      512
+SRAM B                                           480 words                      512
+SRAM C                                           300 words                      512
+SRAM read path at 90 MHz                         5.56 ns from the falling edge  clock-to-data 0.58 ns with its 10% derate
+register port budget                             22.5 ns in and out             of 50 ns
+===============================================  =============================  =========================================
 
 The block-unit figures were measured in unit simulation at 40 x 30 blocks
 (3,107 cycles a row and 9,400 for the tail), before the first guided-filter

@@ -4,12 +4,12 @@ coverage-1: coverage of the RTL by the testbench
 Command: ``make coverage`` (``signoff run signoff/nolana_vnf.toml --only
 coverage``) on the tree of commit f0cc9e7.
 
-=========  =======================  =======================
-measure    before the added cases   after
-=========  =======================  =======================
-lines      99.862% (1,445 of 1,447) 100% (1,443 of 1,443)
-branches   99.487% (775 of 779)     99.871% (776 of 777)
-=========  =======================  =======================
+=========  =========================  =========================
+measure    before the added cases     after
+=========  =========================  =========================
+lines      99.862% (1,445 of 1,447)   100% (1,443 of 1,443)
+branches   99.487% (775 of 779)       99.871% (776 of 777)
+=========  =========================  =========================
 
 Two directed cases were added: a start-of-frame beat that also ends its line
 (errors run) and a blanking long enough to saturate the line timer (vblank
