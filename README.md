@@ -107,5 +107,9 @@ variables. Stages rerun when the content of their inputs changes.
   the engine clock is stopped). They are listed, not removed.
 - Coverage leaves one branch unreached, the wait branch of the block
   engine's flush wait, which only `flush_done` can leave.
-- The testbench runs take about 34 to 38 s together, close to the 40 s
-  that keeps gate simulation and mutants quick.
+- The nine testbench runs do not fit the 40 s asked on every occasion:
+  48 s in all on commit cb8dd9a and 52 s in its CI run, while bench-2 took
+  33 s. The speed of this machine varies: the bench of bench-2's commit took
+  51 s when it was run again at the same time as cb8dd9a's, and its
+  workload run alone 13.3 s against 14.4 s now. The workload and line1406
+  runs take most of the time. This is a miss.
