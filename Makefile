@@ -5,6 +5,8 @@ CORE_WIDTH ?=
 CORE_HEIGHT ?=
 CORE_UTILIZATION ?=
 THREADS ?= 4
+# the outline trials of runs/outline-*.rst each have a floorplan script of their own
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 # detailed routing is the longest stage and runs on more threads; both counts
 # are pinned, since a stage repeats exactly only at a fixed thread count
 ROUTE_THREADS ?= 8
@@ -38,7 +40,7 @@ $(FLOW_DIR)/synth.hash: FORCE
 	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/abc.script $(SETUP) PYRAMID_LEVELS=$(PYRAMID_LEVELS)
 
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(SETUP) $(SDC) $(OUTLINE) THREADS=$(THREADS)
+	@$(STAMP) $@ $(FLOW_DIR)/1_synth.v $(FLOORPLAN_SCRIPT) $(SETUP) $(SDC) $(OUTLINE) THREADS=$(THREADS)
 
 $(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(SETUP) THREADS=$(THREADS)
@@ -71,7 +73,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.hash
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
+	$(OPENROAD) $(FLOORPLAN_SCRIPT) > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 	@cat $(FLOW_DIR)/reports/floorplan.txt
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.hash
