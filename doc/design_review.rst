@@ -36,8 +36,9 @@ in the interface specification before the register side was built.
        parasitics: 3.14 ns at ss (route-2). On the final database, with the
        junction buffers at the channel mouth: 4.485 ns at ss, over the limit
        (route-4); with them beside it: 3.448 ns at ss, skew 0.550 ns
-       (route-5), and 3.433 ns, 0.573 ns (route-6). The sign-off's port skew
-       passes, 0.433 ns (signoff-3).
+       (route-5), and 3.433 ns, 0.573 ns (route-6). With the wire from the pin
+       to the root buffer counted, route-6 has 3.436 ns at ss (clock-1). The
+       sign-off's port skew passes, 0.433 ns (signoff-3).
    * - DR2
      - Turned with a short edge against the core edge, the port-1 pins
        (addr1[6:2], csb1) of the pyramid SRAMs cannot be reached.

@@ -65,18 +65,21 @@ if {$macro_pins != 20 || [llength $sinks] < 1000} {
     fail "found [llength $sinks] pix_clk sinks with $macro_pins SRAM clock pins"
 }
 
-# insertion delay counts from the clock pin of the block. The timer puts the
-# delay of the driver that the constraints place outside the pin on the arcs
-# from the pin to its loads, so the arrival at the input of the one cell on
-# the pin's net stands for the arrival at the pin; the wire between them, a
-# few hundred microns, is left out with the driver.
+# pin arrival
+# insertion delay counts from the pix_clk pin, after the outside driver that
+# the constraints model. The timer adds that driver's delay to the wire arcs
+# of the pin's net, so the pin's arrival is the root input's arrival less the
+# Elmore delay of the wire between them.
 sta::worst_slack_cmd max
 set port_loads [[[[ord::get_db_block] findBTerm pix_clk] getNet] getITerms]
 if {[llength $port_loads] != 1} { fail "the pix_clk pin drives [llength $port_loads] cell pins, not one" }
-set first_pin [get_pins "[[[lindex $port_loads 0] getInst] getName]/[[[lindex $port_loads 0] getMTerm] getName]"]
-set first_path [sta::vertex_worst_arrival_path_rf [lindex [$first_pin vertices] 0] rise max]
-if {$first_path eq "NULL"} { fail "no arrival at the first cell of the pix_clk pin's net" }
-set port_arrival [expr {[$first_path arrival] * 1e9}]
+set root_pin [get_pins "[[[lindex $port_loads 0] getInst] getName]/[[[lindex $port_loads 0] getMTerm] getName]"]
+set root_path [sta::vertex_worst_arrival_path_rf [lindex [$root_pin vertices] 0] rise max]
+if {$root_path eq "NULL"} { fail "no arrival at [get_full_name $root_pin]" }
+set root_arrival [expr {[$root_path arrival] * 1e9}]
+set wire_delay [expr {[sta::find_elmore [sta::get_port_pin [get_ports pix_clk]] $root_pin rise max] * 1e9}]
+if {$wire_delay <= 0} { fail "no parasitics on the wire from the pix_clk pin to [get_full_name $root_pin]" }
+set pin_arrival [expr {$root_arrival - $wire_delay}]
 
 # rising arrival at each sink, late bound with the constraints' derates
 set latest ""
@@ -100,17 +103,18 @@ if {[llength $unclocked]} {
     fail "[llength $unclocked] sinks without a pix_clk arrival: [lrange $unclocked 0 4]"
 }
 
-set latency [expr {[lindex $latest 0] - $port_arrival}]
+set insertion_delay [expr {[lindex $latest 0] - $pin_arrival}]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 puts "clock $corner: [llength $sinks] sinks ($macro_pins SRAM pins), parasitics from $parasitics"
-puts "clock $corner: arrival at [get_full_name $first_pin], the first cell of the pin's net, [format %.3f $port_arrival] ns"
+puts "clock $corner: pix_clk pin [format %.3f $pin_arrival] ns, [get_full_name $root_pin] [format %.3f $root_arrival] ns, wire [format %.3f $wire_delay] ns"
 puts "clock $corner: latest [format %.3f [lindex $latest 0]] ns at [lindex $latest 1]"
 puts "clock $corner: earliest [format %.3f [lindex $earliest 0]] ns at [lindex $earliest 1]"
 set failures 0
-foreach {figure value limit} [list insertion_delay $latency $max_latency skew $skew $max_skew] {
+foreach {figure value limit sink} [list insertion_delay $insertion_delay $max_latency [lindex $latest 1] \
+                                        skew $skew $max_skew "[lindex $latest 1] to [lindex $earliest 1]"] {
     set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
-    puts "$verdict clock $corner: ${figure}_ns [format %.3f $value] (at most $limit)"
+    puts "$verdict clock $corner: ${figure}_ns [format %.3f $value] (at most $limit) at $sink"
 }
 if {$failures} {
     puts "CHECK FAIL"

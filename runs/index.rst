@@ -33,6 +33,7 @@ route-5        1882c64   GDS and views        +0.014 at 10.56 ns   -      +0.050
 signoff-2      1882c64   sign-off             +0.999 at 11.627 ns  0      +0.045  -         260    299,101 um2
 route-6        36e6ec2   GDS and views        +0.014 at 10.56 ns   -      +0.050  0         2,321  288,437 um2
 signoff-3      36e6ec2   sign-off             +1.017 at 11.627 ns  0      +0.042  -         338    299,345 um2
+clock-1        873aaee+  own clock check      -                    -      -       -         -      -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -46,7 +47,8 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 <function-1.rst>`_, `route-2 <route-2.rst>`_, `route-3 <route-3.rst>`_, `signoff-0 <signoff-0.rst>`_,
 `route-4 <route-4.rst>`_, `signoff-1 <signoff-1.rst>`_,
 `route-5 <route-5.rst>`_, `signoff-2 <signoff-2.rst>`_,
-`route-6 <route-6.rst>`_, `signoff-3 <signoff-3.rst>`_.
+`route-6 <route-6.rst>`_, `signoff-3 <signoff-3.rst>`_,
+`clock-1 <clock-1.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -87,3 +89,6 @@ route-5's final database; its hold is the worst at any corner (ff).
 route-6 ran the ECO, finish and GDS stages again on route-5's folder with
 the ECO script of 36e6ec2; signoff-3 is the full
 sign-off run on route-6's final database.
+
+clock-1 ran the own clock check that counts the pin's wire, uncommitted on
+873aaee, on route-6's final database and SPEF.
