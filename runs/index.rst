@@ -34,6 +34,8 @@ signoff-2      1882c64   sign-off             +0.999 at 11.627 ns  0      +0.045
 route-6        36e6ec2   GDS and views        +0.014 at 10.56 ns   -      +0.050  0         2,321  288,437 um2
 signoff-3      36e6ec2   sign-off             +1.017 at 11.627 ns  0      +0.042  -         338    299,345 um2
 clock-1        873aaee+  own clock check      -                    -      -       -         -      -
+outline-2      873aaee+  global route         -0.377 at 10.56 ns   -1.02  -       34,758    -      265,600 um2
+outline-3      873aaee+  global route         +0.126 at 10.56 ns   0      -       26,122    -      264,729 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -48,13 +50,13 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `route-4 <route-4.rst>`_, `signoff-1 <signoff-1.rst>`_,
 `route-5 <route-5.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-3 <signoff-3.rst>`_,
-`clock-1 <clock-1.rst>`_.
+`clock-1 <clock-1.rst>`_, `outline-2 <outline-2.rst>`_, `outline-3 <outline-3.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
 global-route parasitics, and its cell area that of placement; its detailed
-route had not ended. outline-1 is a trial of the 44% outline, whose WNS is
-its placed figure.
+route had not ended. outline-1 to outline-3 are trials of the 44% outline,
+whose WNS, TNS and cell area are those of placement.
 
 route-3 ran the route and ECO scripts of a6cd537 with the ECO's routing
 retry committed after it, on the global-route database of 065726d, which

@@ -1,0 +1,265 @@
+# outline trial of run outline-3: every other column of macros is mirrored,
+# so that the wide data edges (din0, dout0) of two columns share one wide
+# channel and the dout1 edges share a narrow one, each channel sized from the
+# pins that use it, with corridors at their minimum and every channel open
+# to the global placer
+source flow/setup.tcl
+
+read_kit
+read_verilog $flow_dir/1_synth.v
+link_design $design
+source $rc_file
+set_dont_use $dont_use
+read_constraints $pix_clk_target
+
+# scan flops
+# every flop becomes its scan twin before the outline is sized, so the area
+# counted below is the area that is placed. The chains are stitched later.
+scan_replace
+
+# until the chains are stitched, the scan data and scan enable pins of every
+# flop hang on scan_en, which both modes hold constant, so no scan pin is left
+# floating or unconstrained.
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} { error "no scan_en net" }
+foreach inst [$block getInsts] {
+    if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} continue
+    foreach pin {SCD SCE} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} { $iterm connect $scan_enable }
+    }
+}
+
+# outline
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set srams [sram_instances]
+if {[llength $srams] != 10} { error "found [llength $srams] SRAMs, expected 10" }
+set sram_master_db [[lindex $srams 0] getMaster]
+# turned by 90 degrees
+set sram_width [expr {[$sram_master_db getHeight] / double($dbu)}]
+set sram_height [expr {[$sram_master_db getWidth] / double($dbu)}]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set kept_out [expr {10 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+if {$core_utilization ne ""} {
+    set core_height [expr {sqrt(($cell_area * 100.0 / $core_utilization + $kept_out) / $aspect_ratio)}]
+    set core_width [expr {$aspect_ratio * $core_height}]
+}
+set site_width 0.46
+set row_height 2.72
+set core_width [expr {floor($core_width / $site_width) * $site_width}]
+set core_height [expr {floor($core_height / $row_height) * $row_height}]
+set core_x0 [expr {round($die_margin / $site_width) * $site_width}]
+set core_y0 [expr {round($die_margin / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_x0}]
+set die_y1 [expr {$core_y1 + $core_y0}]
+initialize_floorplan -site $site -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1"
+make_tracks
+
+# macro rows
+# the top edge of every SRAM lies 0.8 um above a multiple of 6.9 um, the
+# offset at which these SRAMs routed. Each row stands at the height of that
+# kind nearest its core edge that still leaves the corridor its minimum, so
+# the central channel gets all the height that the corridors do not need.
+# The south minimum is under the halo, which is harmless because the halo
+# only keeps cells out and no row lies below the south macros.
+set south_corridor_min 9.0
+set north_corridor_min 10.0
+set south_top [expr {ceil(($core_y0 + $south_corridor_min + $sram_height - $macro_top_offset) / $macro_pitch_y) * $macro_pitch_y + $macro_top_offset}]
+set north_top [expr {floor(($core_y1 - $north_corridor_min - $macro_top_offset) / $macro_pitch_y) * $macro_pitch_y + $macro_top_offset}]
+set row_y(south) [expr {$south_top - $sram_height}]
+set row_y(north) [expr {$north_top - $sram_height}]
+set channel_height [expr {$row_y(north) - $south_top}]
+
+# columns
+# west end, then the channels in pairs of edges: din0/dout0 of two columns
+# (144 data pins and their logic) and dout1 of two columns (64 pins and a
+# column of capture flops beside each halo), then the east end beside the
+# din0/dout0 edge of the last column
+set end_width(west) 30.0
+set end_width(east) 38.0
+set pair_channel(dout1) 45.0
+set pair_channel(data) [expr {($core_width - 5 * $sram_width - $end_width(west) - $end_width(east) - 2 * $pair_channel(dout1)) / 2.0}]
+set channel_kinds {data dout1 data dout1}
+# a central channel under 100 um stops the floorplan, because the channel
+# must still carry the west-to-east pipeline beside the logic in the
+# vertical channels
+if {$channel_height < 100.0 || $pair_channel(data) < 60.0} {
+    error "core of $core_width x $core_height um leaves a central channel of $channel_height um and data channels of $pair_channel(data) um"
+}
+set x [expr {$core_x0 + $end_width(west)}]
+for {set column 0} {$column < 5} {incr column} {
+    set column_x($column) [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    if {$column < 4} { set x [expr {$x + $sram_width + $pair_channel([lindex $channel_kinds $column])}] }
+}
+
+# orientation
+# the even columns keep din0 and dout0 on their east side, the odd columns
+# turn them to the west. Of the four turned orientations, each macro takes
+# the one whose pin positions put din0 on its side and the port-0 controls
+# (csb0) toward the central channel.
+proc pin_centre {inst name} {
+    set box [[$inst findITerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc orient_macro {inst data_side row} {
+    foreach orient {R90 R270 MXR90 MYR90} {
+        $inst setOrient $orient
+        set box [$inst getBBox]
+        set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [pin_centre $inst din0\[0\]] data_x data_y
+        lassign [pin_centre $inst csb0] control_x control_y
+        set east [expr {$data_x > $middle_x}]
+        set facing_south [expr {$control_y < $middle_y}]
+        if {$east == ($data_side eq "east") && $facing_south == ($row eq "north")} { return $orient }
+    }
+    error "no turned orientation of [$inst getName] puts din0 $data_side"
+}
+
+# A and C at the west end beside the input, B beside the block units, then the
+# pyramid stores in pipeline order, with the B delay stores P0 to P2 at the middle
+set sram_sites {
+    u_sram_a.u_macro  north 0
+    u_sram_c.u_macro  south 0
+    u_sram_b.u_macro  north 1
+    u_sram_p0.u_macro south 1
+    u_sram_p1.u_macro north 2
+    u_sram_p2.u_macro south 2
+    u_sram_p3.u_macro north 3
+    u_sram_p4.u_macro south 3
+    u_sram_p5.u_macro north 4
+    u_sram_p6.u_macro south 4
+}
+proc microns {value} { return [expr {round($value * $::dbu)}] }
+foreach {name row column} $sram_sites {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "SRAM $name is not in the netlist" }
+    $inst setLocation [microns $column_x($column)] [microns $row_y($row)]
+    orient_macro $inst [expr {$column % 2 ? "west" : "east"}] $row
+    # setOrient turns about the origin, so the place is set again
+    $inst setLocation [microns $column_x($column)] [microns $row_y($row)]
+    $inst setPlacementStatus FIRM
+}
+
+# rows, halos and taps
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$y0 < $row_y(south) || $y1 > $north_top} {
+        odb::dbRow_destroy $row
+    }
+}
+tapcell -distance 14 -tapcell_master $tap_master
+
+# corridors
+# the strips between each macro row and its core edge carry the outer SRAM pins
+# and the edge pins to the channel mouths, so no cell may stand in them.
+set south_corridor [odb::dbBlockage_create $block [microns $core_x0] [microns $core_y0] [microns $core_x1] [microns $row_y(south)]]
+set north_corridor [odb::dbBlockage_create $block [microns $core_x0] [microns $north_top] [microns $core_x1] [microns $core_y1]]
+
+# channel mouths
+# short soft blockages keep the central end of every vertical channel free
+# for the SRAM wires that turn into the central channel. All of each vertical
+# channel is open to the global placer: at this outline the central channel
+# alone holds less than the placed cell area.
+set mouth_length 20.0
+for {set column 0} {$column < 4} {incr column} {
+    set x0 [expr {$column_x($column) + $sram_width + $macro_halo}]
+    set x1 [expr {$column_x([expr {$column + 1}]) - $macro_halo}]
+    foreach {y0 y1} [list [expr {$south_top - $mouth_length}] $south_top $row_y(north) [expr {$row_y(north) + $mouth_length}]] {
+        set mouth [odb::dbBlockage_create $block [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+        $mouth setSoft
+    }
+}
+
+# pins
+# ports are placed one by one in a fixed order on every fourth track of their
+# edge, horizontal pins on met3 and vertical pins on met2.
+proc place_edge {names edge center} {
+    global die_x1 die_y1
+    set count [llength $names]
+    if {$edge in {west east}} {
+        set layer met3
+        set pitch [expr {4 * 0.68}]
+        set start [expr {0.34 + 0.68 * round(($center - ($count - 1) * $pitch / 2.0 - 0.34) / 0.68)}]
+        set x [expr {$edge eq "west" ? 0.0 : $die_x1}]
+        set size {1.2 0.3}
+    } else {
+        set layer met2
+        set pitch [expr {4 * 0.46}]
+        set start [expr {0.23 + 0.46 * round(($center - ($count - 1) * $pitch / 2.0 - 0.23) / 0.46)}]
+        set y [expr {$edge eq "south" ? 0.0 : $die_y1}]
+        set size {0.14 1.2}
+    }
+    set index 0
+    foreach name $names {
+        set position [expr {$start + $index * $pitch}]
+        if {$edge in {west east}} {
+            place_pin -pin_name $name -layer $layer -location "$x $position" -pin_size $size -force_to_die_boundary
+        } else {
+            place_pin -pin_name $name -layer $layer -location "$position $y" -pin_size $size -force_to_die_boundary
+        }
+        incr index
+    }
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+        }
+        if {![llength $found]} { error "no port matches $pattern" }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+set channel_middle [expr {($south_top + $row_y(north)) / 2.0}]
+set video_in [port_names {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready}]
+set fused_out [port_names {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set register_port [port_names {cfg_clk cfg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
+set test_port [port_names {scan_in* pix_rst_n pix_clk test_mode scan_en scan_out*}]
+place_edge $video_in west $channel_middle
+place_edge $fused_out east $channel_middle
+place_edge $register_port north [expr {$column_x(1) - $pair_channel(data) / 2.0}]
+place_edge $test_port south [expr {$die_x1 / 2.0}]
+set placed [expr {[llength $video_in] + [llength $fused_out] + [llength $register_port] + [llength $test_port]}]
+if {$placed != [llength [$block getBTerms]]} {
+    error "placed $placed of [llength [$block getBTerms]] ports"
+}
+
+# summary
+set channel [open $report_dir/floorplan.txt w]
+puts $channel "die_um 0 0 $die_x1 $die_y1"
+puts $channel "core_um $core_x0 $core_y0 $core_x1 $core_y1"
+puts $channel "core_size_um [format %.2f $core_width] [format %.2f $core_height]"
+puts $channel "cell_area_um2 [format %.0f $cell_area]"
+puts $channel "free_area_um2 [format %.0f [expr {$core_width * $core_height - $kept_out}]]"
+puts $channel "utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_width * $core_height - $kept_out)}]]"
+puts $channel "central_channel_um [format %.2f $channel_height]"
+puts $channel "end_strips_um [format %.2f $end_width(west)] [format %.2f $end_width(east)]"
+puts $channel "vertical_channels_um [lmap kind $channel_kinds {format %.2f $pair_channel($kind)}]"
+puts $channel "corridors_um [format %.2f [expr {$row_y(south) - $core_y0}]] [format %.2f [expr {$core_y1 - $north_top}]]"
+foreach {name row column} $sram_sites {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    puts $channel "sram $name [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
+}
+close $channel
+
+write_db $flow_dir/2_floorplan.odb
