@@ -14,6 +14,7 @@ ROUTE_THREADS ?= 8
 export FLOW_DIR PYRAMID_LEVELS RTL_FILES CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION THREADS
 export TMPDIR = /tmp
 
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 STAMP = sh flow/stamp.sh
 OPENROAD = openroad -no_init -exit
 LOGS = $(FLOW_DIR)/logs
@@ -21,7 +22,7 @@ SETUP = flow/setup.tcl
 SDC = constraints/func.sdc constraints/shift.sdc
 OUTLINE = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_UTILIZATION=$(CORE_UTILIZATION)
 
-.PHONY: synth floorplan pdn place scan cts global-route route eco final gds flow-check ci-flow early picture test model-test cases bench mutants FORCE
+.PHONY: synth floorplan pdn place scan cts global-route route post-route final gds flow-check ci-flow early picture test model-test cases bench mutants FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -31,7 +32,7 @@ scan: $(FLOW_DIR)/5_1_scan.odb
 cts: $(FLOW_DIR)/5_2_cts.odb
 global-route: $(FLOW_DIR)/5_3_global_route.odb
 route: $(FLOW_DIR)/5_4_route.odb
-eco: $(FLOW_DIR)/5_5_eco.odb
+post-route: $(FLOW_DIR)/5_5_post_route.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -60,11 +61,11 @@ $(FLOW_DIR)/global_route.hash: $(FLOW_DIR)/5_2_cts.odb FORCE
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/5_3_global_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/5_3_global_route.odb flow/route.tcl $(SETUP) ROUTE_THREADS=$(ROUTE_THREADS)
 
-$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/5_4_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_4_route.odb flow/eco.tcl flow/pin_patch.tcl flow/extract.tcl $(SETUP) $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
+$(FLOW_DIR)/post_route.hash: $(FLOW_DIR)/5_4_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_4_route.odb flow/post_route.tcl flow/pin_patch.tcl flow/extract.tcl $(SETUP) $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
 
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_5_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_5_eco.odb flow/finish.tcl $(SETUP) THREADS=$(THREADS)
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_5_post_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_5_post_route.odb flow/finish.tcl $(SETUP) THREADS=$(THREADS)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 	@mkdir -p $(LOGS)
@@ -101,18 +102,16 @@ $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/route.hash
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl > $(LOGS)/5_4_route.log 2>&1 || (tail -20 $(LOGS)/5_4_route.log; exit 1)
 	@cat $(FLOW_DIR)/reports/route.txt
 
-# timing ECO on the routed database, from parasitics extracted at the slow
-# and the fast corner
-ECO_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/eco.hash
-	@mkdir -p $(FLOW_DIR)/eco
-	for corner in $(ECO_CORNERS); do \
-	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(FLOW_DIR)/5_4_route.odb EXTRACT_SPEF=$(FLOW_DIR)/eco/$$corner.spef \
+# post-route repair on parasitics extracted at every corner
+$(FLOW_DIR)/5_5_post_route.odb: $(FLOW_DIR)/post_route.hash
+	@mkdir -p $(FLOW_DIR)/post_route
+	for corner in $(CORNERS); do \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(FLOW_DIR)/5_4_route.odb EXTRACT_SPEF=$(FLOW_DIR)/post_route/$$corner.spef \
 	        $(OPENROAD) flow/extract.tcl > $(LOGS)/5_5_extract_$$corner.log 2>&1 || \
 	        { tail -20 $(LOGS)/5_5_extract_$$corner.log; exit 1; }; \
 	done
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_5_eco.log 2>&1 || (tail -20 $(LOGS)/5_5_eco.log; exit 1)
-	@cat $(FLOW_DIR)/reports/eco.txt
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/post_route.tcl > $(LOGS)/5_5_post_route.log 2>&1 || (tail -20 $(LOGS)/5_5_post_route.log; exit 1)
+	@cat $(FLOW_DIR)/reports/post_route.txt
 
 # the DEF is written beside the database and the netlist
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.hash
@@ -140,7 +139,6 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 
 # hand-off views
 VIEWS = $(FLOW_DIR)/handoff
-CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 .PHONY: views views-timing
 views: $(FLOW_DIR)/6_final.gds views-timing
@@ -174,6 +172,25 @@ clock-check: $(FLOW_DIR)/6_final.odb views-timing
 	    grep -E '^(PASS|FAIL|clock)' $(LOGS)/clock_check_$$corner.log; \
 	    [ $$status -eq 0 ] && grep -q '^CHECK PASS$$' $(LOGS)/clock_check_$$corner.log || exit 1; \
 	done
+
+# the clock check must fail on a database in which one register has lost its
+# clock; CLOCK_FAULT_DB and CLOCK_FAULT_SPEF name another routed database
+CLOCK_FAULT_DB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_FAULT_SPEF ?= $(VIEWS)/nolana_vnf_ss_100C_1v60.spef
+
+.PHONY: clock-check-fault
+clock-check-fault:
+	@mkdir -p $(FLOW_DIR)/faults $(LOGS)
+	FAULT_DB=$(CLOCK_FAULT_DB) FAULT_OUT=$(FLOW_DIR)/faults/unclocked_sink.odb \
+	    $(OPENROAD) tests/clock/unclocked_sink.tcl > $(LOGS)/clock_fault_db.log 2>&1 || (tail -20 $(LOGS)/clock_fault_db.log; exit 1)
+	@CHECK_CORNER=ss_100C_1v60 CHECK_DB=$(FLOW_DIR)/faults/unclocked_sink.odb CHECK_SPEF=$(CLOCK_FAULT_SPEF) \
+	    $(OPENROAD) flow/check_clock.tcl > $(LOGS)/clock_fault_check.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|clock|CHECK)' $(LOGS)/clock_fault_check.log; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL clock .*clock pins without a clock' $(LOGS)/clock_fault_check.log; then \
+	        echo "clock check caught the unclocked register"; \
+	    else \
+	        echo "clock check missed the unclocked register"; exit 1; \
+	    fi
 
 scan-check: $(FLOW_DIR)/6_final.odb
 	$(PYTHON) tests/scan/scan_shift.py --netlist $(FLOW_DIR)/6_final.v \
@@ -264,3 +281,4 @@ signoff:
 	exit $$status
 
 FORCE:
+include eco/eco.mk

@@ -18,8 +18,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test inputs
 # test_mode is held high while shifting, so the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is held high while shifting, so every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
@@ -38,6 +36,15 @@ set_input_delay {*}$pix_outside -max $port_delay $pix_in
 set_input_delay {*}$pix_outside -min 0.0 $pix_in
 set_output_delay {*}$pix_outside -max $port_delay $pix_out
 set_output_delay {*}$pix_outside -min 0.0 $pix_out
+
+# scan enable
+# scan_en is driven like any other input, so its buffer tree to every scan flop
+# and clock-gate test enable is timed in both directions, against both clocks
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$pix_outside -max $port_delay $scan_enable
+set_input_delay {*}$pix_outside -min 0.0 $scan_enable
+set_input_delay {*}$cfg_outside -max $port_delay -add_delay $scan_enable
+set_input_delay {*}$cfg_outside -min 0.0 -add_delay $scan_enable
 
 # register port and chain 7
 set cfg_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}]

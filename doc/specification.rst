@@ -397,10 +397,14 @@ keeps its shadow parameters, its map and its airlight. After release the
 register side receives the airlight and status again within the readback
 period.
 
-In ``shift`` mode (``test_mode`` and ``scan_en`` at 1) the reset synchronizers
-are bypassed so that the reset pins reach the flops directly, and the clock
-gates are forced open through their test enable. In ``func`` mode the test
-inputs are held at 0.
+In ``shift`` mode (``test_mode`` at 1) the reset synchronizers are bypassed
+so that the reset pins reach the flops directly, and with ``scan_en`` at 1
+every flop takes its scan input and the clock gates are forced open through
+their test enable. The shift timing mode holds only ``test_mode`` constant.
+It times ``scan_en`` as an input with the same 12 ns budget as the other
+ports (30% of the 40 ns shift period) against both clocks, so that its buffer
+tree to every scan flop and clock-gate test enable is checked for setup and
+hold. In ``func`` mode both test inputs are held at 0.
 
 Memories
 --------
@@ -512,9 +516,9 @@ and 26 cycles from the input pins to the output pins, for both depths.
 The middle columns give the input-to-output latency at each line period.
 The limit is 12 lines plus 64 cycles, 17,260 cycles at 1,433 cycles a line.
 The 5,758 cycles at three levels were measured by the testbench's workload
-run. ``PYRAMID_LEVELS`` is 3, the planned depth, which also comes nearest
-the planned size of about 36,000 placed instances (section Sizes and
-margins).
+run. ``PYRAMID_LEVELS`` is 3, the planned depth. The planned size at this
+depth is 29,290 placed instances, as counted by the placement report of run
+route-5 (standard cells without the SRAMs, taps, fill and decap).
 
 Floorplan
 ---------
@@ -529,9 +533,9 @@ side of each macro.
 =====================  ======================================================
 item                   size
 =====================  ======================================================
-south corridor         16.1 um between the south core edge and the macros
-north corridor         13.2 um between the macros and the north core edge
-central channel        179.4 um, west to east
+south corridor         16.5 um between the south core edge and the macros
+north corridor         13.1 um between the macros and the north core edge
+central channel        179.1 um, west to east
 vertical channels      75 um between the macros of a row
 end strips             68.6 um at the west and east ends
 halo                   10 um around every macro
@@ -539,14 +543,21 @@ halo                   10 um around every macro
 
 The corridors carry the edge pins to the channel mouths and reach the
 port-1 control pins on the outer short edge of each macro. They are kept
-free of cells by hard blockages. The top edge of every macro lies 0.8 um
-above a multiple of 6.9 um, which lets the router reach its pins. Soft
+free of cells by hard blockages. The data pins on the macro's long edges are
+met4 shapes 0.38 um tall on a 0.68 um grid, some only 0.3 um apart, and are
+reached by vias from met3. Each row is placed so that every such pin centre
+lies on a met3 track, and each column starts on a multiple of the 0.92 um met4
+pitch, so that a met4 track crosses every edge pin clear of its ends. A via
+off the pin centre would leave a met4 notch or a spacing fault to the next
+pin. The top edge of every macro then lies 0.8 to 1.5 um above a multiple of
+6.9 um. Soft
 blockages keep the mouths of the south vertical channels free for wires, and
 cover the north vertical channels over their full height: those carry the
 data pins of both their macros and, between A and B, the register port down
 to the central channel, so the register logic and the block units sit in the
 central channel below them. Placement is driven by timing and by the routing
-estimate, at a target density of 55%.
+estimate, at a target density of 55%, with one free site to the right of
+every cell to keep met1 open for pin access.
 
 =========  ================  ====================
 column     north row         south row
@@ -586,12 +597,22 @@ Clocking
 to the nearest channel mouth, and a trunk along the central channel feeds the
 register tree and the 20 SRAM clock pins. Insertion delay must stay within
 3.5 ns and skew within 0.6 ns at every corner, the port-1 clock pins at the
-far ends of the macros included. The block units run on a clock gated by
-``vnf_clock_gate`` while they have no job. Synthesis maps the enables of
-other register groups of at least eight registers to the same clock-gate
-cell, and infers no gate for the block units' registers, which would put a
-second gate below the first. ``cfg_clk`` has a tree of its own for the
-register port.
+far ends of the macros included.
+
+Insertion delay is the latest rising arrival at a register or SRAM clock pin
+that ``pix_clk`` reaches, less the arrival at the ``pix_clk`` pin itself. The
+pin's arrival is taken after the outside driver that the constraints model
+(``set_driving_cell``), so the driver's delay is not counted and the wire
+from the pin to the root buffer is. Skew is the latest less the earliest
+arrival over the same clock pins. Both are taken from late arrivals with the
+constraints' derates, on the parasitics extracted at each corner. The clock
+pins of the clock gates belong to the tree and are not counted.
+
+The block units run on a clock gated by ``vnf_clock_gate`` while they have
+no job. Synthesis maps the enables of other register groups of at least
+eight registers to the same clock-gate cell, and infers no gate for the
+block units' registers, which would put a second gate below the first.
+``cfg_clk`` has a tree of its own for the register port.
 
 The flow builds both trees itself, level by level, so that every sink lies
 the same number of stages below its port:

@@ -23,10 +23,8 @@ set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set branch_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set near_reach 600.0
-# at most 8 sinks a leaf: in signoff-0, 16 gave 248.65 ps of clock slew at
-# tt, where the limit is 150 ps; the typical Liberty gives the clock gate
-# (sdlclkp_4) 164 ps at 0.05 pF, about 16 sinks and their wire, and 120 ps
-# at 0.035 pF
+# at most 8 sinks a leaf, since the clock gate (sdlclkp_4) reaches 164 ps of
+# slew at tt with 16 sinks and their wire (0.05 pF), over the 150 ps limit
 set leaf_size 8
 set leaf_span 120.0
 set branch_size 8
@@ -282,11 +280,8 @@ dict for {stretch members} $stretches {
     # that their nets leave on different rows of routing cells, and
     # junction_offset to the side of the mouth where their trunks lie: at
     # the mouth itself the SRAM nets of both channels turn into the central
-    # channel, and there global route found no room for the junction nets and
-    # sent several of them up a north channel to the die's edge (route-4:
-    # latest arrival 4.22 ns, spread 1.26 ns at ss on global-route
-    # parasitics). Moved 100, 150 and 250 um on route-4's global-route
-    # database, the latest arrival was 3.87, 3.71 and 3.92 ns.
+    # channel, and there global route finds no room for the junction nets and
+    # sends some of them up a north channel to the die's edge.
     set junction_x [expr {$stretch eq "west" ? $mouth_x - [dbu $junction_offset] : $mouth_x + [dbu $junction_offset]}]
     set index 0
     foreach group [point_groups $trunks $junction_size [dbu $junction_span]] {

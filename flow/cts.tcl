@@ -10,14 +10,14 @@ source flow/clock.tcl
 
 # test enable of the clock gates
 # every copy of a clock gate shares its original's test enable, so that net
-# grows to one pin for each copy (172 pins in run route-3, where its slew
-# reached 3.94 ns at ss). Both modes hold test_mode constant, so the repair
-# sees the net only with the case analysis taken off.
+# grows to one pin for each copy. The functional mode holds scan_en and
+# test_mode constant, and the repair sees their nets only with the case
+# analysis taken off.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 read_constraints $pix_clk_target
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_padding
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-# parasitics of one corner from the routed database, for the ECO stage
+# parasitics of one corner from the routed database, for the post-route repair
 set corner $::env(EXTRACT_CORNER)
 set database $::env(EXTRACT_DB)
 set spef $::env(EXTRACT_SPEF)

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_stage $flow_dir/5_5_eco.odb
+read_stage $flow_dir/5_5_post_route.odb
 puts "threads $threads"
 
 # fill

@@ -13,8 +13,7 @@ read_constraints $pix_clk_target
 scan_replace
 
 # until the chains are stitched, the scan data and scan enable pins of every
-# flop hang on scan_en, which both modes hold constant, so no scan pin is left
-# floating or unconstrained.
+# flop hang on scan_en, so no scan pin is left floating or unconstrained.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} { error "no scan_en net" }
@@ -72,9 +71,13 @@ set end_width [expr {($core_width - 5 * $sram_width - 4 * $vertical_channel) / 2
 if {$channel_height < 100.0 || $end_width < $vertical_channel / 2.0} {
     error "core of $core_width x $core_height um leaves a central channel of $channel_height um and end strips of $end_width um"
 }
+# each column starts on a multiple of the met4 pitch, so that a met4 track
+# crosses every edge pin of the macro at least 0.165 um inside its ends and a
+# via there keeps its met4 enclosure on the pin
+set met4_pitch [expr {[lindex [[$block findTrackGrid [$tech findLayer met4]] getGridPatternX 0] 2] / double($dbu)}]
 for {set column 0} {$column < 5} {incr column} {
     set x [expr {$core_x0 + $end_width + $column * ($sram_width + $vertical_channel)}]
-    set column_x($column) [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    set column_x($column) [expr {round($x / $met4_pitch) * $met4_pitch}]
 }
 
 # the port-0 controls (clk0, csb0, web0, addr0) sit near one corner of the
@@ -99,13 +102,46 @@ set sram_sites {
     u_sram_p6.u_macro south 4
 }
 proc microns {value} { return [expr {round($value * $::dbu)}] }
+
+# pin alignment
+# the turned macro's data pins lie on its vertical edges on met4, 0.38 um tall
+# and as close as 0.3 um apart, on a 0.68 um grid. A via from a met3 track off
+# the pin's centre leaves a met4 notch or a spacing fault to the next pin, so
+# each row is raised until every met4 pin centre lies on a met3 track.
+set met3_grid [[$block findTrackGrid [$tech findLayer met3]] getGridPatternY 0]
+set met3_origin [lindex $met3_grid 0]
+set met3_pitch [lindex $met3_grid 2]
+proc pin_offsets {inst} {
+    global met3_origin met3_pitch
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "met4"} continue
+                set box [$iterm getBBox]
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend offsets [expr {($met3_origin - $centre) % $met3_pitch}]
+            }
+        }
+    }
+    return [lsort -unique -integer $offsets]
+}
 foreach {name row column} $sram_sites {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "SRAM $name is not in the netlist" }
     $inst setOrient $row_orient($row)
     $inst setLocation [microns $column_x($column)] [microns $row_y($row)]
+    set offsets [pin_offsets $inst]
+    if {[llength $offsets] != 1} { error "met4 pins of $name lie off one met3 track grid: $offsets" }
+    set row_y($row) [expr {$row_y($row) + [lindex $offsets 0] / double($dbu)}]
+    $inst setLocation [microns $column_x($column)] [microns $row_y($row)]
+    if {[pin_offsets $inst] ne "0"} { error "met4 pins of $name are not on the met3 tracks" }
     $inst setPlacementStatus FIRM
 }
+set south_top [expr {$row_y(south) + $sram_height}]
+set channel_height [expr {$row_y(north) - ($row_y(south) + $sram_height)}]
+set north_top [expr {$row_y(north) + $sram_height}]
 
 # rows, halos and taps
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14

@@ -9,8 +9,7 @@ puts "threads $threads"
 # signals on met1 to met4 and the clock on met3 and met4. The vertical
 # channels between the north macros need nearly all their met2 and met4
 # tracks, and the clock's junction nets leave the junction on met3, so only
-# met1 keeps a large reserve for pin access. With a reserve of 10% on met3,
-# two routing cells beside the junction overflowed by one track each.
+# met1 keeps a large reserve for pin access.
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
 set layer_adjustments {met1 0.3 met2 0.1 met3 0.0 met4 0.0}
 foreach {layer adjustment} $layer_adjustments {
@@ -22,40 +21,44 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # repair with global-route parasitics
-# electrical repair and setup repair at the slow corner, each followed by
-# legalization and an incremental route of the nets that moved. Hold is left
-# to the ECO stage on the routed database: on global-route parasitics every
-# hold buffer reroutes its neighbourhood, and 149 endpoints had not been
-# repaired after 20 minutes.
+# each repair is followed by legalization and an incremental route of the
+# nets that moved. The functional mode holds scan_en and test_mode constant,
+# and the electrical repair leaves a constant net alone, so it runs with their
+# case analysis lifted.
 proc legalize_and_reroute {} {
-    global tie_master
     global_route -start_incremental
-    set_placement_padding -masters $tie_master -left 1 -right 1
+    set_padding
     detailed_placement
     global_route -end_incremental -congestion_report_file $::report_dir/congestion_incremental.rpt
 }
-estimate_parasitics -global_routing
-repair_design
-legalize_and_reroute
+proc repair_electrical {} {
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design
+    read_constraints $::pix_clk_target
+    legalize_and_reroute
+}
+repair_electrical
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 legalize_and_reroute
 
 # antennas
 # diodes only: the router's jumpers to met4 left short met4 pieces that broke
-# the minimum-area and spacing rules (330 and about 490 violations that the
-# detailed router did not clear in ten iterations)
+# the minimum-area and spacing rules. The diodes load long nets, so the
+# electrical repair runs again after them.
 repair_antennas $diode_master -iterations 5 -ratio_margin 30 -diode_only
+repair_electrical
 check_placement -verbose
 
 # global route again, from scratch
-# each incremental route above reroutes only the nets that changed, around
-# what is already routed, and the clock nets that it reroutes lose the
-# central channel: in run route-3 the junction net to the east trunk climbed
-# a north channel on met2 to the die's edge and came back, 2,946 ohms, and
-# the latest register was clocked 1.1 ns late at ss. A full route weighs all
-# nets together again and gives the clock nets their straight paths back.
+# an incremental route reroutes only the nets that changed, around what is
+# already routed, and a clock net rerouted so can lose the central channel
+# and climb a vertical channel. A full route weighs all nets together again.
+# The electrical repair then sees the final global routes.
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+repair_electrical
+check_placement -verbose
 
 # reports
 estimate_parasitics -global_routing
@@ -98,6 +101,9 @@ puts $channel "pix_clk_arrival_spread_ns [format %.3f [expr {$latest - $earliest
 close $channel
 read_constraints $pix_clk_target
 report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -digits 3 > $report_dir/global_route_paths.txt
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.txt
+read_constraints $pix_clk_target
 report_checks -path_delay min -scenes $fast_corner -group_path_count 10 -digits 3 > $report_dir/global_route_hold_paths.txt
 
 write_db $flow_dir/5_3_global_route.odb

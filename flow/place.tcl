@@ -5,8 +5,7 @@ read_constraints $pix_clk_target
 
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
 
-# conb_1 abutting some cells breaks npc.2
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_padding
 
 # global placement
 # routability-driven placement spreads the cells where the routing estimate

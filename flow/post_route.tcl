@@ -1,23 +1,12 @@
 source flow/setup.tcl
 
-# Timing ECO on the routed database
-#
-# The parasitics come from extraction of the routed wires at every corner.
-# Hold is repaired with a margin over all corners, setup at the slow corner
-# against the internal target, in the functional constraints and then in
-# shift, whose chain links only that mode times. New and resized cells are
-# legalized with every other cell held in place. The router then routes the
-# whole design again along the global routes, which the incremental global
-# route has brought up to date for the changed nets, and the SRAM pins get
-# their patches (flow/pin_patch.tcl).
-
 read_stage $flow_dir/5_4_route.odb
 set ::clock_tree_built 1
 read_constraints $pix_clk_target
 puts "threads $threads"
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
 foreach corner $corners {
-    read_spef -corner $corner $flow_dir/eco/$corner.spef
+    read_spef -corner $corner $flow_dir/post_route/$corner.spef
 }
 
 set block [ord::get_db_block]
@@ -31,85 +20,132 @@ proc slack_line {label} {
     return "$label setup_wns_ns [format %.3f [worst $slow_corner max]] hold_wns_ns [format %.3f $hold]"
 }
 
-# where each cell stands, and as what, before the changes
-set before_places [dict create]
-foreach inst [$block getInsts] { dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+# places and masters before the repair
+proc snapshot {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+set before_places [snapshot]
+set before_nets [dict create]
+foreach net [$block getNets] { dict set before_nets [$net getName] 1 }
 
-set report [open $report_dir/eco.txt w]
+set report [open $report_dir/post_route.txt w]
 puts $report [slack_line before_func]
 read_sdc $sdc_shift
 puts $report [slack_line before_shift]
 read_constraints $pix_clk_target
 
-# repairs
-# electrical repair first: the global route is done again from scratch at
-# the end of its stage, after that stage's repair, and in signoff-1 (run
-# route-4, which had no repair here) 1,675 pins at ss were over the slew
-# limit, worst 2.75 ns, and 3 over the capacitance limit. Both modes hold
-# test_mode constant, and the repair leaves a constant net alone, so it runs
-# with their case analysis taken off: in signoff-2 (run route-5, repaired
-# with it on) 444 of the 952 pins over the limit at ss were the clock-gate
-# copies' test enable pins, and 322 the antenna diodes on the same nets.
+# repairs on extracted parasitics
+# the test inputs' case analysis is lifted for the electrical repair, which
+# leaves a constant net alone. Setup is repaired by sizing and pin swaps
+# only, since a routed net has no global route to build a buffer tree from.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $pix_clk_target
 repair_timing -hold -hold_margin $hold_margin
-# setup by resizing and pin swaps only: on the routed database of run
-# route-3 the buffer removal move crashed the resizer (segmentation fault in
-# its slew estimate), and the buffering move stopped with RSZ-0074, since a
-# routed net has no global route to build its tree from
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 read_sdc $sdc_shift
 repair_timing -hold -hold_margin $hold_margin
 read_constraints $pix_clk_target
 
 # legalization with the unchanged cells held in place
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_places $name] && [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# returns the nets of every added, resized or moved cell and every new net
+proc legalize_changes {before_places before_nets} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_places $name] && [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
-}
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement -verbose
+    set_padding
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 
-# slack after the repairs, on the extracted parasitics; the nets that the
-# repairs made have none
+    set changed_nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_places $name] && [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $before_nets [$net getName]] && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+    }
+    return [dict values $changed_nets]
+}
+set changed_nets [legalize_changes $before_places $before_nets]
+
 puts $report [slack_line after_func]
 read_sdc $sdc_shift
 puts $report [slack_line after_shift]
 read_constraints $pix_clk_target
 
-# detailed route of the whole design
-# An incremental detailed route of the changed nets stopped in run route-3
-# with DRT-1231, a pin without an access point, on an SRAM pin of a net that
-# had kept its wires, and routed again it left over 10,000 violations. So
-# every signal wire is removed, the global routes are kept, and the router
-# routes as in the route stage, with as many passes.
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+# reroute of the changed nets
+# a net keeps its wires unless one of its cells was added, resized or moved.
+# Where the router finds a pin without an access point (DRT-1231), the wires
+# of that pin's net are removed as well and the route runs again. The router
+# also reworks the markers left by the route stage, so each route stops after
+# five passes, as the route stage does after ten.
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter 7
-check_antennas -report_file $report_dir/eco_antennas.txt
+proc route_changed {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        file delete $drc_report
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 4} message]} return
+        if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} { error $message }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+        puts "rerouting [[$iterm getNet] getName] after DRT-1231 on $pin_name"
+        destroy_wires [list [$iterm getNet]]
+    }
+    error "detailed route still stops with DRT-1231 after $attempt attempts"
+}
+destroy_wires $changed_nets
+set rerouted [llength $changed_nets]
+global_route -end_incremental -congestion_report_file $report_dir/congestion_post_route.rpt
+route_changed $report_dir/post_route_drc.rpt
+
+# antennas
+# diodes beside the gates of the nets that still break the ratio, and a route
+# of those nets, in up to two rounds
+set antenna_rounds 0
+check_antennas -report_file $report_dir/post_route_antennas.txt
+while {[ant::antenna_violation_count] > 0 && $antenna_rounds < 2} {
+    incr antenna_rounds
+    set round_places [snapshot]
+    set round_nets [dict create]
+    foreach net [$block getNets] { dict set round_nets [$net getName] 1 }
+    global_route -start_incremental
+    repair_antennas $diode_master -iterations 5 -ratio_margin 10
+    set antenna_nets [legalize_changes $round_places $round_nets]
+    destroy_wires $antenna_nets
+    incr rerouted [llength $antenna_nets]
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_post_route.rpt
+    route_changed $report_dir/post_route_drc.rpt
+    check_antennas -report_file $report_dir/post_route_antennas.txt
+}
 
 # patches at the SRAM pins
 source flow/pin_patch.tcl
 set patches [patch_sram_pins]
 
-# counts
+# changed cells
 set added 0
 set resized 0
 set moved 0
@@ -123,9 +159,11 @@ foreach inst [$block getInsts] {
     if {$master ne [[$inst getMaster] getName]} { incr resized }
     if {$location ne [$inst getLocation]} { incr moved }
 }
+
+# counts
 set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set channel [open $report_dir/eco_drc.rpt]
+if {[file exists $report_dir/post_route_drc.rpt]} {
+    set channel [open $report_dir/post_route_drc.rpt]
     set violations [regexp -all -line {^violation type} [read $channel]]
     close $channel
 }
@@ -135,7 +173,8 @@ puts $report "cells_moved $moved"
 puts $report "nets_rerouted $rerouted"
 puts $report "router_violations $violations"
 puts $report "sram_pin_patches $patches"
+puts $report "antenna_rounds $antenna_rounds"
 puts $report "antenna_violations [ant::antenna_violation_count]"
 close $report
 
-write_db $flow_dir/5_5_eco.odb
+write_db $flow_dir/5_5_post_route.odb

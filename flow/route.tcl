@@ -6,19 +6,11 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 
 # detailed route
 # the router keeps to the signal layers set above, met1 to met4; the supply
-# straps own met5. It stops after route_iterations passes of repair, so that
-# the stage always ends with a database; what remains is counted below. In
-# run route-3 the violations fell from 34,543 to 1,648 in the first ten
-# passes, while about 920 of them, at the SRAMs' met4 pins, did not fall at
-# all, and the passes after the eighth took 5 to 14 minutes each. Passes 0
-# to 7 are run.
-set route_iterations 7
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations
-
-# antennas
-# antenna repair inserted diodes before routing; what still breaks the rule
-# after routing is counted here and left to the sign-off's antenna check,
-# since every round of repair reroutes with the SRAM pin violations still open
+# straps own met5. It stops after ten passes: by then met1 to met3 are nearly
+# clean, while the markers at the SRAMs' met4 edge pins no longer fall and
+# each further pass takes 20 minutes or more.
+file delete $report_dir/route_drc.rpt
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter 9
 check_antennas -report_file $report_dir/route_antennas.txt
 
 # counts

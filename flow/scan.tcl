@@ -198,13 +198,13 @@ while 1 {
 puts "removed $removed buffers without loads"
 
 # repair and legalize
-# both modes hold scan_en and test_mode constant, so the repair would leave
+# the functional mode holds scan_en and test_mode constant, so the repair would leave
 # their nets, one pin for every flop, unbuffered. They are repaired free.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 read_constraints $pix_clk_target
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

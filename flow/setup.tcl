@@ -87,6 +87,16 @@ set macro_top_offset 0.8
 # placement
 set place_density 0.55
 
+# placement padding
+# one free site beside every cell keeps met1 open for pin access in the
+# central channel, where small cells packed edge to edge left most of the
+# router's met1 shorts. A site on both sides added 13% to the met2 demand and
+# overflowed global route. conb_1 abutting some cells breaks npc.2.
+proc set_padding {} {
+    set_placement_padding -global -right 1
+    set_placement_padding -masters $::tie_master -left 1 -right 1
+}
+
 # clock tree and repair
 set hold_margin 0.05
 

@@ -46,10 +46,8 @@ def main():
     # The kit's models take their flops' delay from UNIT_DELAY, and their
     # buffers take none. With no delay a flop clocked through fewer buffers
     # changes its output in the same time step as the clock reaches a flop
-    # further down the tree, which then takes the new value: the netlist of
-    # run route-4 after its clock tree gave unknown output data that way,
-    # while its netlist before the tree passed. One time unit on each flop
-    # output lets every clock edge settle through the tree first.
+    # further down the tree, which then takes the new value. One time unit on
+    # each flop output lets every clock edge settle through the tree first.
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     image = out / ("netlist.vvp" if args.netlist else "rtl.vvp")
