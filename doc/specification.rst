@@ -546,13 +546,15 @@ port-1 control pins on the outer short edge of each macro. They are kept
 free of cells by hard blockages. The data pins on the macro's long edges are
 met4 shapes 0.38 um tall on a 0.68 um grid, some only 0.3 um apart, and are
 reached by vias from met3. Each row is placed so that every such pin centre
-lies on a met3 track, and each column starts on a multiple of the 0.92 um met4
-pitch, so that a met4 track crosses every edge pin clear of its ends. A via
-off the pin centre would leave a met4 notch or a spacing fault to the next
-pin. The top edge of every macro then lies 0.8 to 1.5 um above a multiple of
-6.9 um. Soft
-blockages keep the mouths of the south vertical channels free for wires, and
-cover the north vertical channels over their full height: those carry the
+lies on a met3 track, and each column starts on a multiple of the 0.92 um
+met4 pitch. The macro's met4 obstruction starts 0.62 um inside its long
+edges, so the strip in front of it looks free to the router, but a wire
+there breaks the spacing to the obstruction, and a via pad beside a pin off
+its centre breaks the spacing to the next pin. The flow closes that strip to
+the router except 0.5 um either side of each pin centre, before detailed
+routing. The top edge of every macro lies 0.8 to 1.5 um above a multiple of
+6.9 um. Soft blockages keep the mouths of the south vertical channels free
+for wires, and cover the north vertical channels over their full height: those carry the
 data pins of both their macros and, between A and B, the register port down
 to the central channel, so the register logic and the block units sit in the
 central channel below them. Placement is driven by timing and by the routing

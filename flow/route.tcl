@@ -6,11 +6,12 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 
 # detailed route
 # the router keeps to the signal layers set above, met1 to met4; the supply
-# straps own met5. It stops after ten passes: by then met1 to met3 are nearly
-# clean, while the markers at the SRAMs' met4 edge pins no longer fall and
-# each further pass takes 20 minutes or more.
+# straps own met5. It stops after 14 passes at most, so that the stage
+# always ends with a database; what is left is counted below.
+source flow/sram_edges.tcl
+puts "sram_edge_obstructions [close_sram_edges]"
 file delete $report_dir/route_drc.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter 9
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter 13
 check_antennas -report_file $report_dir/route_antennas.txt
 
 # counts
