@@ -218,6 +218,7 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
+	signoff run signoff/nolana_vnf_eco.toml --early $(FLOW_DIR)/4_place.odb --out build/signoff/early_eco
 
 # tests
 PYTHON ?= python3
