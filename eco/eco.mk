@@ -2,8 +2,10 @@ ECO_DIR ?= build/eco
 ECO_PERIOD ?= 11.111
 ECO_BASE ?= $(FLOW_DIR)/6_final.odb
 ECO_LOGS = $(ECO_DIR)/logs
-ECO_ROUNDS = 1 2 3
-ECO_FINAL = $(ECO_DIR)/round3
+# rounds that the revision takes, at most three; the last one's database is
+# copied to final.odb and final.gds
+ECO_ROUNDS ?= 1
+ECO_FINAL = $(ECO_DIR)/final
 ECO_VIEWS = $(ECO_DIR)/handoff
 
 ECO_INPUT_1 = $(ECO_BASE)
@@ -12,8 +14,12 @@ ECO_INPUT_3 = $(ECO_DIR)/round2.odb
 
 .PHONY: eco eco-views eco-clock-check eco-frozen eco-frozen-bad eco-handoff handoff
 
-eco: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).gds)
+eco: $(ECO_FINAL).gds
 	@cat $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/reports/round$(round).txt)
+
+$(ECO_FINAL).gds: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).gds)
+	cp $(ECO_DIR)/round$(lastword $(ECO_ROUNDS)).odb $(ECO_FINAL).odb
+	cp $(ECO_DIR)/round$(lastword $(ECO_ROUNDS)).gds $(ECO_FINAL).gds
 
 # Each round extracts its input at every corner and repairs it at the ECO's
 # period. Its stamp holds the input database, so a round reruns whenever an
@@ -60,7 +66,7 @@ klayout -zz -rd design_name=nolana_vnf -rd in_def=$(ECO_DIR)/$(1).def \
 mv $(ECO_DIR)/$(1).part.gds $(ECO_DIR)/$(1).gds
 endef
 
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+$(foreach round,1 2 3,$(eval $(call eco_round,$(round))))
 
 # hand-off views of the ECO revision, as make views writes the base's
 eco-views: $(ECO_VIEWS)/nolana_vnf.lef

@@ -2,7 +2,9 @@ set eco_period [expr {[info exists ::env(ECO_PERIOD)] ? $::env(ECO_PERIOD) : 11.
 set eco_input $::env(ECO_INPUT)
 set eco_spef_dir $::env(ECO_SPEF_DIR)
 set eco_output $::env(ECO_OUTPUT)
-set eco_route_iterations 7
+# the router's first pass reroutes the whole design around the kept wires,
+# so a round's route takes as many passes as the base's route stage
+set eco_route_iterations 13
 
 # session
 proc eco_read {} {

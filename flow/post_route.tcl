@@ -52,6 +52,15 @@ read_sdc $sdc_shift
 repair_timing -hold -hold_margin $hold_margin
 read_constraints $pix_clk_target
 
+# antennas
+# diodes beside the gates of the nets that break the ratio on the routed
+# wires, placed now so that one detailed route serves them and the repairs
+check_antennas -report_file $report_dir/post_route_antennas_before.txt
+set antennas_before [ant::antenna_violation_count]
+if {$antennas_before > 0} {
+    repair_antennas $diode_master -iterations 1 -ratio_margin 10
+}
+
 # legalization with the unchanged cells held in place
 # returns the nets of every added, resized or moved cell and every new net
 proc legalize_changes {before_places before_nets} {
@@ -94,9 +103,9 @@ read_constraints $pix_clk_target
 # reroute of the changed nets
 # a net keeps its wires unless one of its cells was added, resized or moved.
 # Where the router finds a pin without an access point (DRT-1231), the wires
-# of that pin's net are removed as well and the route runs again. The router
-# also reworks the markers left by the route stage, so each route stops after
-# five passes, as the route stage does after ten.
+# of that pin's net are removed as well and the route runs again. The
+# router's first pass reroutes the whole design around the kept wires, so
+# the route takes as many passes as the route stage.
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -107,8 +116,11 @@ proc route_changed {drc_report} {
     set block [ord::get_db_block]
     for {set attempt 0} {$attempt < 4} {incr attempt} {
         file delete $drc_report
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 4} message]} return
-        if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} { error $message }
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 13} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} return
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} { error $message }
         set iterm [$block findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
         puts "rerouting [[$iterm getNet] getName] after DRT-1231 on $pin_name"
@@ -121,25 +133,7 @@ set rerouted [llength $changed_nets]
 global_route -end_incremental -congestion_report_file $report_dir/congestion_post_route.rpt
 route_changed $report_dir/post_route_drc.rpt
 
-# antennas
-# diodes beside the gates of the nets that still break the ratio, and a route
-# of those nets, in up to two rounds
-set antenna_rounds 0
 check_antennas -report_file $report_dir/post_route_antennas.txt
-while {[ant::antenna_violation_count] > 0 && $antenna_rounds < 2} {
-    incr antenna_rounds
-    set round_places [snapshot]
-    set round_nets [dict create]
-    foreach net [$block getNets] { dict set round_nets [$net getName] 1 }
-    global_route -start_incremental
-    repair_antennas $diode_master -iterations 5 -ratio_margin 10
-    set antenna_nets [legalize_changes $round_places $round_nets]
-    destroy_wires $antenna_nets
-    incr rerouted [llength $antenna_nets]
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_post_route.rpt
-    route_changed $report_dir/post_route_drc.rpt
-    check_antennas -report_file $report_dir/post_route_antennas.txt
-}
 
 # patches at the SRAM pins
 source flow/pin_patch.tcl
@@ -173,7 +167,7 @@ puts $report "cells_moved $moved"
 puts $report "nets_rerouted $rerouted"
 puts $report "router_violations $violations"
 puts $report "sram_pin_patches $patches"
-puts $report "antenna_rounds $antenna_rounds"
+puts $report "antenna_violations_before $antennas_before"
 puts $report "antenna_violations [ant::antenna_violation_count]"
 close $report
 

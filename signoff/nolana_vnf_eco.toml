@@ -5,8 +5,8 @@ design = "design.json"
 # the ECO revision: pix_clk at 90 MHz on the base's final database
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/eco/round3.odb"
-gds = "build/eco/round3.gds"
+odb = "build/eco/final.odb"
+gds = "build/eco/final.gds"
 
 [frozen]
 start = "build/flow/6_final.odb"
