@@ -268,8 +268,10 @@ own-utilization:
 coverage: cases
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
-# full sign-off run: cases, flow to GDS, views, the signoff command and the own
-# checks. Every step runs, and the target fails if any of them failed.
+# full sign-off run of both revisions: cases, flow to GDS, views, the signoff
+# command and the own checks, then the ECO rounds on the base's final
+# database, their views, sign-off and own checks. Every step runs, and the
+# target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -278,7 +280,11 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) clock-check || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks OWN_NETLIST=$(FLOW_DIR)/6_final.v OWN_BENCH_LOGS=build/signoff/nolana_vnf/bench || status=1; \
+	$(MAKE) eco-views || status=1; \
+	signoff run signoff/nolana_vnf_eco.toml || status=1; \
+	$(MAKE) eco-frozen || status=1; \
+	$(MAKE) eco-clock-check || status=1; \
 	exit $$status
 
 FORCE:

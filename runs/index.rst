@@ -36,6 +36,8 @@ signoff-3      36e6ec2   sign-off             +1.017 at 11.627 ns  0      +0.042
 clock-1        873aaee+  own clock check      -                    -      -       -         -      -
 outline-2      873aaee+  global route         -0.377 at 10.56 ns   -1.02  -       34,758    -      265,600 um2
 outline-3      873aaee+  global route         +0.126 at 10.56 ns   0      -       26,122    -      264,729 um2
+route-7        a1eb8f2   detailed route       -0.319 at 10.56 ns   -1.48  +0.024  0         992    254,517 um2
+eco-0          3ebe8c5-  ECO round (trial)    +0.487 at 11.111 ns  0      +0.046  -         1,153  -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -50,7 +52,8 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `route-4 <route-4.rst>`_, `signoff-1 <signoff-1.rst>`_,
 `route-5 <route-5.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-3 <signoff-3.rst>`_,
-`clock-1 <clock-1.rst>`_, `outline-2 <outline-2.rst>`_, `outline-3 <outline-3.rst>`_.
+`clock-1 <clock-1.rst>`_, `outline-2 <outline-2.rst>`_, `outline-3 <outline-3.rst>`_,
+`route-7 <route-7.rst>`_, `eco-0 <eco-0.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -94,3 +97,9 @@ sign-off run on route-6's final database.
 
 clock-1 ran the own clock check that counts the pin's wire, uncommitted on
 873aaee, on route-6's final database and SPEF.
+
+route-7's WNS, TNS and hold are those of its global route, its DRC figure
+the router's count in the twelfth pass, where the run was stopped, and its
+cell area that of placement. eco-0 ran the ECO round scripts of 3ebe8c5,
+with eight routing passes in place of the later 14, on route-6's final
+database; its slack is that of the extracted round, hold the fast corner's.

@@ -19,6 +19,23 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# hand-off files committed for the SoC, from make views
+[[rebuilt]]
+committed = "handoff/nolana_vnf_pins.csv"
+built = "build/flow/handoff/nolana_vnf_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/nolana_vnf_base_ss_100C_1v60.lib"
+built = "build/flow/handoff/nolana_vnf_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "handoff/nolana_vnf_base_tt_025C_1v80.lib"
+built = "build/flow/handoff/nolana_vnf_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "handoff/nolana_vnf_base_ff_n40C_1v95.lib"
+built = "build/flow/handoff/nolana_vnf_ff_n40C_1v95.lib"
+
 [[timing.macro_pin]]
 name = ["u_sram_*.u_macro/addr0", "u_sram_*.u_macro/addr1", "u_sram_*.u_macro/wmask0"]
 reason = "the SRAM's typical view limits these pins to 0.04 ns of transition, which no cell of the library meets; the SDC holds them to 0.75 ns like the rest of the design"
