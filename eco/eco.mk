@@ -2,8 +2,8 @@ ECO_DIR ?= build/eco
 ECO_PERIOD ?= 11.111
 ECO_BASE ?= $(FLOW_DIR)/6_final.odb
 ECO_LOGS = $(ECO_DIR)/logs
-# rounds that the revision takes, at most three; the last one's database is
-# copied to final.odb and final.gds
+# rounds that the revision takes, at most three, each with its script
+# eco/roundN.tcl; the last one's database is copied to final.odb and final.gds
 ECO_ROUNDS ?= 1
 ECO_FINAL = $(ECO_DIR)/final
 ECO_VIEWS = $(ECO_DIR)/handoff
@@ -66,7 +66,7 @@ klayout -zz -rd design_name=nolana_vnf -rd in_def=$(ECO_DIR)/$(1).def \
 mv $(ECO_DIR)/$(1).part.gds $(ECO_DIR)/$(1).gds
 endef
 
-$(foreach round,1 2 3,$(eval $(call eco_round,$(round))))
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
 # hand-off views of the ECO revision, as make views writes the base's
 eco-views: $(ECO_VIEWS)/nolana_vnf.lef

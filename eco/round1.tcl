@@ -6,8 +6,8 @@ eco_begin 1
 
 # repairs
 # The electrical repair runs with the test inputs' case analysis off, as in
-# the base, since it leaves a constant net alone and the clock-gate copies'
-# test enable is constant in both modes.
+# the base, since it leaves a constant net alone and the functional mode
+# holds the clock-gate copies' test enable constant.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $eco_period
