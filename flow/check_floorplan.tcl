@@ -119,6 +119,10 @@ verdict keep_outs [expr {![llength $intruders]}] \
 
 # macro legality
 set grid [expr {round([$tech getManufacturingGrid])}]
+set met3_grid [[[ord::get_db_block] findTrackGrid [$tech findLayer met3]] getGridPatternY 0]
+set met3_origin [lindex $met3_grid 0]
+set met3_step [lindex $met3_grid 2]
+set met3_pitch [expr {$met3_step / double($dbu)}]
 set problems {}
 foreach inst $srams {
     set box [$inst getBBox]
@@ -128,10 +132,24 @@ foreach inst $srams {
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend problems "$name off the manufacturing grid" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "$name is [$inst getPlacementStatus]" }
-    set top [expr {[$box yMax] / double($dbu) - $macro_top_offset}]
-    set steps [expr {$top / $macro_pitch_y}]
-    if {abs($steps - round($steps)) * $macro_pitch_y > 0.005} {
-        lappend problems "$name top edge [um [$box yMax]] is not $macro_top_offset um above a multiple of $macro_pitch_y um"
+    # the row is raised from that offset by less than a met3 pitch, until
+    # its met4 edge pins are centred on met3 tracks
+    set above [expr {fmod([$box yMax] / double($dbu), $macro_pitch_y)}]
+    if {$above < $macro_top_offset - 0.005 || $above > $macro_top_offset + $met3_pitch + 0.005} {
+        lappend problems "$name top edge [um [$box yMax]] is [format %.3f $above] um above a multiple of $macro_pitch_y um, not $macro_top_offset to [expr {$macro_top_offset + $met3_pitch}]"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "met4"} continue
+                set pin_box [$iterm getBBox]
+                set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                if {($centre - $met3_origin) % $met3_step} {
+                    lappend problems "$name/[[$iterm getMTerm] getName] centre [um $centre] off the met3 tracks"
+                }
+            }
+        }
     }
     foreach other $srams {
         if {[string compare [$other getName] $name] <= 0} continue
