@@ -1,0 +1,33 @@
+route-8: detailed route with the SRAM edge strip closed
+=======================================================
+
+Command: ``make route FLOW_DIR=build/flow9`` at commit d638d3b (8 threads),
+on route-7's global-route database: the stages up to global route did not
+run again, and their stamps were written for the scripts of that commit,
+which differ from route-7's only in comments and in the route stage. The
+route stage now closes the strip between each SRAM's long edges and its
+met4 obstruction to the router, except 0.5 um either side of each edge pin
+(``flow/sram_edges.tcl``, 105 obstruction rectangles on the SRAM master),
+and stops after 14 passes.
+
+Router violations by pass, against route-7 on the same global route:
+
+=====  ========  ========  ==================================================
+pass   route-7   route-8   route-8 by layer (met1, met2, met3, met4)
+=====  ========  ========  ==================================================
+0      32,222    32,101    18,803, 4,874, 7,565, 742
+3      7,797     7,914     5,511, 1,364, 981, 42
+5      2,703     2,934     1,699, 441, 760, 30
+7      2,122     1,729     704, 245, 749, 29
+9      1,542     1,431     525, 135, 743, 28
+=====  ========  ========  ==================================================
+
+The met4 markers at the SRAM edges, about 620 in route-7 from its seventh
+pass on, are down to 28. met1 and met2 fall pass by pass as in route-7. The
+met3 spacing markers stayed near 650 from the fifth pass on, and the
+eleventh pass took over 15 minutes, as route-7's eleventh had with its met4
+markers. The router writes its markers only at the end of the stage, so
+where the met3 markers lie has not been read yet.
+
+The stage had not ended when this record was written; its last passes, the
+post-route stage, GDS and the sign-off run are still to come.
