@@ -166,3 +166,48 @@ in the interface specification before the register side was built.
        beat, three cycles before and one after, each frame checked against
        the model with the whole old or the whole new set. Passes
        (run bench-2).
+   * - DR16
+     - Both constraint files held ``scan_en`` by case analysis, so its
+       buffer tree to the 4,229 scan flops and the clock-gate test enables
+       had no setup or hold check in any mode, and a ``scan_en`` that
+       settles late after the last shift edge would have gone unseen.
+     - high
+     - The shift constraints hold only ``test_mode`` constant and give
+       ``scan_en`` an input delay of 12 ns (30% of the 40 ns shift period)
+       against both clocks, so the tree is timed in both directions at
+       25 MHz. The flow's hold repair in shift mode covers it.
+     - The flow's shift-mode hold repair after the clock tree and in the
+       post-route stage sees the tree from run route-7 on. The sign-off's
+       shift-mode slack with it has not run yet.
+   * - DR17
+     - The own clock check took insertion delay from the root buffer's
+       input, which left out the wire from the ``pix_clk`` pin to the root.
+     - medium
+     - The specification (Clocking) counts insertion delay from the
+       arrival at the ``pix_clk`` pin after the modeled outside driver, and
+       the check measures it so.
+     - Own clock check, run clock-1 on route-6: ss 3.436, tt 1.904,
+       ff 1.226 ns. Not yet measured on route-8, which has not reached its
+       final database.
+   * - DR18
+     - The pending row ``cells_limit`` treated the locked ceiling of 72,000
+       cells as a miss, while it is twice the estimate and the design is
+       smaller.
+     - low
+     - The specification's planned size is the measured 29,290 placed
+       instances at ``PYRAMID_LEVELS`` = 3 (route-5), and the row is gone.
+     - The sign-off's size check passes (signoff-3).
+   * - DR19
+     - CI ran no coverage check, which the requirements ask for from RTL
+       freeze on.
+     - medium
+     - ``.ci/run`` runs ``make coverage`` after the mutants, with the flow
+       through placement beside the function checks.
+     - CI on a clean clone of commit e5a8cbc: the coverage check passed
+       (4 of 4 items), and the whole run took 1,010 s.
+   * - DR20
+     - Flow scripts kept run history in their comments.
+     - low
+     - The history is in runs/, and the scripts give only the reason for a
+       step that is not routine.
+     - A search of flow/, eco/ and scripts/ for run names finds none.
