@@ -20,13 +20,15 @@ pass   route-7   route-8   route-8 by layer (met1, met2, met3, met4)
 5      2,703     2,934     1,699, 441, 760, 30
 7      2,122     1,729     704, 245, 749, 29
 9      1,542     1,431     525, 135, 743, 28
+10     -         1,182     343, 69, 742, 28
 =====  ========  ========  ==================================================
 
 The met4 markers at the SRAM edges, about 620 in route-7 from its seventh
 pass on, are down to 28. met1 and met2 fall pass by pass as in route-7. The
 met3 spacing markers stayed near 650 from the fifth pass on, and the
-eleventh pass took over 15 minutes, as route-7's eleventh had with its met4
-markers. The router writes its markers only at the end of the stage, so
+eleventh pass (pass 10) took 22 minutes, as route-7's had with its met4
+markers. route-7 was stopped in its twelfth pass and has no figure after
+pass 11 beyond those in its record. The router writes its markers only at the end of the stage, so
 where the met3 markers lie has not been read yet.
 
 The stage had not ended when this record was written; its last passes, the
