@@ -29,7 +29,29 @@ met3 spacing markers stayed near 650 from the fifth pass on, and the
 eleventh pass (pass 10) took 22 minutes, as route-7's had with its met4
 markers. route-7 was stopped in its twelfth pass and has no figure after
 pass 11 beyond those in its record. The router writes its markers only at the end of the stage, so
-where the met3 markers lie has not been read yet.
+route-8's own have not been read yet.
+
+The first-pass report of the trial with the strip closed to 0.45 um of
+each pin (route-7's table) shows where they come from: 718 of its 2,138
+met3 spacing markers lie 0.43 to 0.62 um inside the SRAMs' east edges,
+between a via's met3 pad and the macro's met3 obstruction 0.62 um in,
+against 107 near any SRAM edge in the trial without the closure. With the
+columns on the met4 pitch, the first met4 track inside each east edge lies
+0.24 um in, and a via there leaves 0.19 um to the obstruction, under the
+0.3 um spacing. On the west edges the half track lies on the edge itself,
+and the via there keeps its distance.
 
 The stage had not ended when this record was written; its last passes, the
 post-route stage, GDS and the sign-off run are still to come.
+
+A first-pass trial on route-7's global route with the columns moved so
+that the first met4 track or half track inside both long edges lies
+0.12 um in (column origins 0.34 um past the 0.46 um grid; the macro's width
+is 0.24 um over a whole number of half tracks), and the strip closed to
+0.5 um of each pin, gave 31,462 violations: 1,438 met3 spacing, of which 25
+within 2 um of an SRAM edge, 17 met4 spacing near the edges and no
+insufficient overlap (4 threads, pass 0 only, SRAMs moved by hand). A via
+0.12 um inside leaves 0.31 um of met3 to the macro's obstruction, and its
+met4 pad overlaps the pin by 0.285 um. That column rule is not in the flow
+yet: it changes the placement, and the one placement tried with moved
+columns overflowed global route (route-7).

@@ -146,10 +146,12 @@ core of 2,519.9 x 1,574.9 um.
   now closed to the router except at the pins (`flow/sram_edges.tcl`), and
   the met4 markers fell from about 620 to 28. The via pads that still
   overlap a pin by less than the minimum width are patched after routing
-  (`flow/pin_patch.tcl`), since a via further inside would come within the
-  met3 spacing of the macro's met3 obstruction; moving the columns 0.11 um
-  so that the access point falls inside the pin removed those overlaps in a
-  trial, but that placement overflowed global route (route-7).
+  (`flow/pin_patch.tcl`). route-8's stuck met3 markers are vias on the
+  first met4 track 0.24 um inside each east edge, 0.19 um from the macro's
+  met3 obstruction. A first-pass trial with the columns placed so that that
+  track lies 0.12 um inside both edges left 25 met3 and 17 met4 markers near
+  the SRAM edges, against 740 and 8 (route-8's record); that column rule
+  changes the placement and is not in the flow yet.
 - route-8 has not been through the post-route stage, GDS and sign-off. The
   post-route stage and the ECO rounds reroute the whole design in their
   first pass, so they take as many passes as the route stage (route-7).
