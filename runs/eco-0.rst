@@ -4,7 +4,7 @@ eco-0: ECO round 1 at 11.111 ns on route-6, a trial
 Command: ``make eco`` with ``ECO_BASE`` set to a copy of route-6's final
 database, in a build folder of its own, with the round scripts of commit
 3ebe8c5 before their route was given 14 passes (eight passes here). Round 1
-ran once at 8 threads; round 2 ran after it by hand at 4 threads. route-6 is
+ran once at 8 threads; round 2 ran after it outside make at 4 threads. route-6 is
 not the closed base, so nothing here is a result of the ECO revision.
 
 Round 1

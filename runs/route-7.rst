@@ -85,7 +85,7 @@ come within the met3 spacing of the macro's met3 obstruction, which starts
 stood on the 0.46 um site grid, so a half track always fell on the edge.
 
 Three trials of the first routing pass on this run's global-route database,
-with the SRAMs moved by hand (4 threads, pass 0 only):
+with the SRAMs moved in a scratch session (4 threads, pass 0 only):
 
 ===============================================  ======  =====  =====  ===========
 trial                                            met4    met4   met4   met3

@@ -50,7 +50,7 @@ that the first met4 track or half track inside both long edges lies
 is 0.24 um over a whole number of half tracks), and the strip closed to
 0.5 um of each pin, gave 31,462 violations: 1,438 met3 spacing, of which 25
 within 2 um of an SRAM edge, 17 met4 spacing near the edges and no
-insufficient overlap (4 threads, pass 0 only, SRAMs moved by hand). A via
+insufficient overlap (4 threads, pass 0 only, SRAMs moved in a scratch session). A via
 0.12 um inside leaves 0.31 um of met3 to the macro's obstruction, and its
 met4 pad overlaps the pin by 0.285 um. That column rule is not in the flow
 yet: it changes the placement, and the one placement tried with moved
