@@ -2,9 +2,11 @@ route-7: SRAM pins on the met3 tracks, padding and a detailed route to convergen
 ==================================================================================
 
 Commands: ``make global-route`` from the frozen netlist on the flow changes
-of this run (uncommitted at the time, committed with this record), then
-three global-route trials on the same netlist in folders of their own, and
-``make route`` on the trial that routed best.
+of this run (uncommitted at the time, committed in a1eb8f2 with the padding
+of the trial that was routed), then three global-route trials on the same
+netlist in folders of their own, and ``make route`` on the trial that routed
+best. The ten-pass route of the same global route that a1eb8f2 describes
+ran afterwards, with the same counts pass for pass.
 
 What changed
 ~~~~~~~~~~~~
