@@ -38,7 +38,7 @@ outline-2      873aaee+  global route         -0.377 at 10.56 ns   -1.02  -     
 outline-3      873aaee+  global route         +0.126 at 10.56 ns   0      -       26,122    -      264,729 um2
 route-7        a1eb8f2   detailed route       -0.319 at 10.56 ns   -1.48  +0.024  0         992    254,517 um2
 eco-0          3ebe8c5-  ECO round (trial)    +0.487 at 11.111 ns  0      +0.046  -         1,153  -
-route-8        d638d3b   detailed route       -                    -      -       0         1,182  -
+route-8        d638d3b   detailed route       -                    -      -       0         1,002  -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -104,5 +104,5 @@ the router's count in the twelfth pass, where the run was stopped, and its
 cell area that of placement. eco-0 ran the ECO round scripts of 3ebe8c5,
 with eight routing passes in place of the later 14, on route-6's final
 database; its slack is that of the extracted round, hold the fast corner's.
-route-8's DRC figure is the router's count after its eleventh pass, with
+route-8's DRC figure is the router's count after its twelfth pass, with
 its stage still running.

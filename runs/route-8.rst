@@ -21,13 +21,14 @@ pass   route-7   route-8   route-8 by layer (met1, met2, met3, met4)
 7      2,122     1,729     704, 245, 749, 29
 9      1,542     1,431     525, 135, 743, 28
 10     -         1,182     343, 69, 742, 28
+11     -         1,002     153, 77, 743, 29
 =====  ========  ========  ==================================================
 
 The met4 markers at the SRAM edges, about 620 in route-7 from its seventh
 pass on, are down to 28. met1 and met2 fall pass by pass as in route-7. The
 met3 spacing markers stayed near 650 from the fifth pass on, and the
-eleventh pass (pass 10) took 22 minutes, as route-7's had with its met4
-markers. route-7 was stopped in its twelfth pass and has no figure after
+eleventh and twelfth passes took 22 and 31 minutes, as route-7's had with
+its met4 markers. route-7 was stopped in its twelfth pass and has no figure after
 pass 11 beyond those in its record. The router writes its markers only at the end of the stage, so
 route-8's own have not been read yet.
 

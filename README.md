@@ -46,7 +46,7 @@ Base revision, 86 MHz:
 | coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | signoff-3 |
 | global route overflow | none | 0 | route-7 |
 | setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.319 ns at ss, left to the post-route repair | route-7 |
-| detailed route | no violation | 1,182 router violations after 11 of the stage's 14 passes, 28 of them on met4 (miss; the stage had not ended) | route-8 |
+| detailed route | no violation | 1,002 router violations after 12 of the stage's 14 passes, 29 of them on met4 (miss; the stage had not ended) | route-8 |
 | sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; open: routing, antenna, drc, lvs, electrical | signoff-3 |
 | setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +1.017, tt +4.384, ff +4.596 ns; shift: +7.853, +9.404, +10.085 ns; TNS 0 | signoff-3 |
 | hold after extraction | WNS at least 0 | func: ss +0.256, tt +0.117, ff +0.042 ns; shift: +0.291, +0.117, +0.042 ns; TNS 0 | signoff-3 |
@@ -136,8 +136,8 @@ core of 2,519.9 x 1,574.9 um.
 
 ## Open items
 
-- Routing: route-8 had 1,182 router violations after 11 of its 14 passes
-  (met1 343, met2 69, met3 742, met4 28), and its stage had not ended. The
+- Routing: route-8 had 1,002 router violations after 12 of its 14 passes
+  (met1 153, met2 77, met3 743, met4 29), and its stage had not ended. The
   met3 spacing markers stayed near 650 from the fifth pass on, and where
   they lie has not been read. The met4 markers at the SRAMs' edge pins came
   from the strip between each macro's long edge and its met4 obstruction
