@@ -54,5 +54,14 @@ within 2 um of an SRAM edge, 17 met4 spacing near the edges and no
 insufficient overlap (4 threads, pass 0 only, SRAMs moved in a scratch session). A via
 0.12 um inside leaves 0.31 um of met3 to the macro's obstruction, and its
 met4 pad overlaps the pin by 0.285 um. That column rule is not in the flow
-yet: it changes the placement, and the one placement tried with moved
-columns overflowed global route (route-7).
+yet. A full run from the floorplan with it (``make global-route`` with a
+scratch copy of the floorplan script, ``FLOW_DIR=build/flow10``) placed and
+built its clock tree (setup +0.061 ns, hold +0.048 ns at 10.56 ns after the
+tree), but its first global route overflowed by 588 edges, 370 on met1,
+in horizontal routing cells over SRAM P2 (x 1,000 to 1,500 um, y 400 to
+600 um): nets between the vertical channels on either side of P2 crossing
+the macro. Its demand was 317,768 against route-7's 277,359 on the
+placement that routed; the one earlier placement with moved columns had
+314,358 and overflowed beside the P0 to P2 channel mouth. The placement
+that routed is the exception, so the global route needs margin before the
+column rule can go in.

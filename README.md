@@ -150,8 +150,10 @@ core of 2,519.9 x 1,574.9 um.
   first met4 track 0.24 um inside each east edge, 0.19 um from the macro's
   met3 obstruction. A first-pass trial with the columns placed so that that
   track lies 0.12 um inside both edges left 25 met3 and 17 met4 markers near
-  the SRAM edges, against 740 and 8 (route-8's record); that column rule
-  changes the placement and is not in the flow yet.
+  the SRAM edges, against 740 and 8 (route-8's record). That column rule is
+  not in the flow yet: its full run overflowed global route by 588 edges
+  over SRAM P2, and route-7's placement, the only one of four that routed,
+  had the lowest demand by 12%.
 - route-8 has not been through the post-route stage, GDS and sign-off. The
   post-route stage and the ECO rounds reroute the whole design in their
   first pass, so they take as many passes as the route stage (route-7).
