@@ -547,7 +547,15 @@ free of cells by hard blockages. The data pins on the macro's long edges are
 met4 shapes 0.38 um tall on a 0.68 um grid, some only 0.3 um apart, and are
 reached by vias from met3. Each row is placed so that every such pin centre
 lies on a met3 track, and each column starts on a multiple of the 0.92 um
-met4 pitch. The macro's met4 obstruction starts 0.62 um inside its long
+met4 pitch. The pins reach 1.06 um into the macro, and its met3 obstruction
+runs 0.62 to 0.76 um inside each long edge, so a via from met3 keeps the
+met3 spacing to it only on a met4 track at most 0.13 um inside the edge.
+The macro is 0.70 um more than a multiple of the pitch wide, so no one grid
+gives both edges such a track: the met4 tracks are laid with one 0.12 um
+inside the east edge of every column. The first track inside each west
+edge then lies 0.58 um inside, as on half the edges of the first-pass trial
+in route-8's record, which left 25 met3 markers near all the SRAM edges.
+The macro's met4 obstruction starts 0.62 um inside its long
 edges, so the strip in front of it looks free to the router, but a wire
 there breaks the spacing to the obstruction, and a via pad beside a pin off
 its centre breaks the spacing to the next pin. The flow closes that strip to

@@ -123,10 +123,19 @@ set met3_grid [[[ord::get_db_block] findTrackGrid [$tech findLayer met3]] getGri
 set met3_origin [lindex $met3_grid 0]
 set met3_step [lindex $met3_grid 2]
 set met3_pitch [expr {$met3_step / double($dbu)}]
+set met4_grid [[[ord::get_db_block] findTrackGrid [$tech findLayer met4]] getGridPatternX 0]
+set met4_origin [lindex $met4_grid 0]
+set met4_step [lindex $met4_grid 2]
 set problems {}
 foreach inst $srams {
     set box [$inst getBBox]
     set name [$inst getName]
+    # a met4 track 0.12 um inside the east edge, where a via to its pins keeps
+    # the met3 spacing to the macro's met3 obstruction
+    set inset [expr {(([$box xMax] - $met4_origin) % $met4_step) / double($dbu)}]
+    if {abs($inset - $east_track_inset) > 0.001} {
+        lappend problems "$name has its last met4 track [format %.3f $inset] um inside its east edge, not $east_track_inset"
+    }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend problems "$name outside the core"
     }

@@ -57,7 +57,6 @@ set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
 set die_y1 [expr {$core_y1 + $core_y0}]
 initialize_floorplan -site $site -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1"
-make_tracks
 
 # macro rows
 # each row stands one corridor inside its core edge. The top edge of every SRAM
@@ -71,14 +70,28 @@ set end_width [expr {($core_width - 5 * $sram_width - 4 * $vertical_channel) / 2
 if {$channel_height < 100.0 || $end_width < $vertical_channel / 2.0} {
     error "core of $core_width x $core_height um leaves a central channel of $channel_height um and end strips of $end_width um"
 }
-# each column starts on a multiple of the met4 pitch, so that a met4 track
-# crosses every edge pin of the macro at least 0.165 um inside its ends and a
-# via there keeps its met4 enclosure on the pin
-set met4_pitch [expr {[lindex [[$block findTrackGrid [$tech findLayer met4]] getGridPatternX 0] 2] / double($dbu)}]
+# each column starts on a multiple of the met4 pitch
+set met4_pitch [expr {[[$tech findLayer met4] getPitchX] / double($dbu)}]
 for {set column 0} {$column < 5} {incr column} {
     set x [expr {$core_x0 + $end_width + $column * ($sram_width + $vertical_channel)}]
     set column_x($column) [expr {round($x / $met4_pitch) * $met4_pitch}]
 }
+
+# met4 tracks
+# the turned macro's met4 edge pins reach 1.06 um into it, and its met3
+# obstruction runs 0.62 to 0.76 um inside each long edge. A via from met3 to
+# met4 keeps the met3 spacing to that obstruction only on a track at most
+# 0.13 um inside the edge. The macro is 0.70 um more than a multiple of the
+# pitch wide, so no single grid gives both edges such a track: the met4
+# tracks are laid with one 0.12 um inside the east edge of every column; the
+# first track inside each west edge then lies 0.58 um inside.
+set met4_offset [expr {round(fmod($column_x(0) + $sram_width - $east_track_inset, $met4_pitch) * $dbu) / double($dbu)}]
+foreach layer {li1 met1 met2 met3 met5} {
+    make_tracks $layer
+}
+set met4_layer [$tech findLayer met4]
+make_tracks met4 -x_offset $met4_offset -x_pitch $met4_pitch \
+    -y_offset [expr {[$met4_layer getOffsetY] / double($dbu)}] -y_pitch [expr {[$met4_layer getPitchY] / double($dbu)}]
 
 # the port-0 controls (clk0, csb0, web0, addr0) sit near one corner of the
 # macro's west edge. R90 turns that edge to the south, toward the central
