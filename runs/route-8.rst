@@ -22,6 +22,7 @@ pass   route-7   route-8   route-8 by layer (met1, met2, met3, met4)
 9      1,542     1,431     525, 135, 743, 28
 10     -         1,182     343, 69, 742, 28
 11     -         1,002     153, 77, 743, 29
+12     -         949       105, 65, 751, 28
 =====  ========  ========  ==================================================
 
 The met4 markers at the SRAM edges, about 620 in route-7 from its seventh
@@ -42,8 +43,11 @@ columns on the met4 pitch, the first met4 track inside each east edge lies
 0.3 um spacing. On the west edges the half track lies on the edge itself,
 and the via there keeps its distance.
 
-The stage had not ended when this record was written; its last passes, the
-post-route stage, GDS and the sign-off run are still to come.
+The stage did not end: the session that ran it stopped during the
+fourteenth pass, and the stage writes its database only at its end, so
+route-8 left a log and no database. Its last count is 949 after pass 12
+(met3: 635 spacing and 116 shorts). It had no post-route stage, GDS or
+sign-off run. route-9 replaces it.
 
 A first-pass trial on route-7's global route with the columns moved so
 that the first met4 track or half track inside both long edges lies
