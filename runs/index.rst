@@ -39,6 +39,9 @@ outline-3      873aaee+  global route         +0.126 at 10.56 ns   0      -     
 route-7        a1eb8f2   detailed route       -0.319 at 10.56 ns   -1.48  +0.024  0         992    254,517 um2
 eco-0          3ebe8c5-  ECO round (trial)    +0.487 at 11.111 ns  0      +0.046  -         1,153  -
 route-8        d638d3b   detailed route       -                    -      -       0         1,002  -
+route-9        fd2374d   GDS and views        -0.898 at 10.56 ns   -6.57  +0.021  0         207    290,540 um2
+signoff-4      8bd1dea   sign-off             +0.254 at 11.627 ns  0      +0.056  -         31     306,187 um2
+eco-1          8bd1dea   ECO round 1 (trial)  +0.007 at 11.111 ns  0      +0.057  -         412    -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -54,7 +57,8 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `route-5 <route-5.rst>`_, `signoff-2 <signoff-2.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-3 <signoff-3.rst>`_,
 `clock-1 <clock-1.rst>`_, `outline-2 <outline-2.rst>`_, `outline-3 <outline-3.rst>`_,
-`route-7 <route-7.rst>`_, `eco-0 <eco-0.rst>`_, `route-8 <route-8.rst>`_.
+`route-7 <route-7.rst>`_, `eco-0 <eco-0.rst>`_, `route-8 <route-8.rst>`_,
+`route-9 <route-9.rst>`_, `signoff-4 <signoff-4.rst>`_, `eco-1 <eco-1.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on

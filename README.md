@@ -13,9 +13,9 @@ The block is one flat hard macro, `nolana_vnf`, in sky130hd with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` SRAMs, timed at 86 MHz for the base
 revision and 90 MHz for the later ECO revision.
 
-![final layout, registers coloured by unit](runs/route-6.png)
+![final layout, registers coloured by unit](runs/route-9.png)
 
-The picture is the final database of run route-6: SRAMs in grey, the pixel
+The picture is the final database of run route-9: SRAMs in grey, the pixel
 pipeline in the central channel, the north vertical channels kept free for
 the SRAM pins and the register port, registers coloured by unit (pyramid
 blue, upsampler teal, block units orange, decimator yellow, video input
@@ -24,56 +24,59 @@ green, register side red).
 ## Targets and results
 
 The design is not signed off, and release 1.0 has not been made. The last
-full sign-off run, signoff-3 on route-6 (commit 36e6ec2), ends in SIGNOFF
-OPEN with 24 checks passed: setup, hold and the clock checks pass at every
-corner in both modes, and routing, antenna, DRC, LVS and electrical stay
-open. Since then the flow has changed at the causes of the router's
-markers (routes route-7 and route-8), and route-8's detailed route at
-commit d638d3b has not yet been taken through the post-route stage, GDS and
-sign-off. The 90 MHz ECO revision has its rounds, configuration and own
-checks (eco/), tried on route-6's database only.
+full sign-off run, signoff-4 on route-9 (commit fd2374d, hand-off files of
+8bd1dea), ends in SIGNOFF FAIL with 21 checks passed. The functional mode
+meets setup and hold at every corner. It fails on the shift mode's setup
+(scan_en, a constraint fault and a buffer chain), the shift mode's reset
+crossings, and the SRAM obstructions that the route stage adds; routing,
+antenna, DRC, LVS and electrical stay open, each far below signoff-3's
+counts. The met4 tracks at the SRAM east edges (route-9) removed the
+router's met3 markers there. The 90 MHz ECO revision's state is given in
+its table below.
 
 Base revision, 86 MHz:
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | signoff-3 |
-| input-to-output latency | at most 17,260 cycles | 5,758 cycles | signoff-3 |
-| placed instances | 29,290 planned (measured, route-5) | 29,315 with `PYRAMID_LEVELS = 3` | route-7 |
+| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | signoff-4 |
+| input-to-output latency | at most 17,260 cycles | 5,758 cycles | signoff-4 |
+| placed instances | 29,290 planned (measured, route-5) | 29,315 with `PYRAMID_LEVELS = 3` | route-9 |
 | die area (goal) | at most 3,630,000 um2 | 4,012,100 um2; three floorplans of the 44% outline overflow global route, the best by 26,122 edges (miss) | outline-1 to outline-3 |
-| starting utilization outside macros and halos | 44% | 28.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-7 |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | signoff-3 |
-| coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | signoff-3 |
-| global route overflow | none | 0 | route-7 |
-| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.319 ns at ss, left to the post-route repair | route-7 |
-| detailed route | no violation | 1,002 router violations after 12 of the stage's 14 passes, 29 of them on met4 (miss; the stage had not ended) | route-8 |
-| sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 24 checks passed; open: routing, antenna, drc, lvs, electrical | signoff-3 |
-| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +1.017, tt +4.384, ff +4.596 ns; shift: +7.853, +9.404, +10.085 ns; TNS 0 | signoff-3 |
-| hold after extraction | WNS at least 0 | func: ss +0.256, tt +0.117, ff +0.042 ns; shift: +0.291, +0.117, +0.042 ns; TNS 0 | signoff-3 |
-| DRC | clean | 338 deck violations, 25 of them at the SRAM pins (miss) | signoff-3 |
-| LVS | clean | 71 shorts (miss) | signoff-3 |
-| antennas | clean | 270 nets over the ratio (miss) | signoff-3 |
-| slew | at most 0.75 ns | 672 pins over at ss, worst 1.813 ns (miss) | signoff-3 |
-| clock slew at tt | at most 150 ps | 147.53 ps | signoff-3 |
-| pix_clk port skew | at most 0.5 ns | 0.433 ns | signoff-3 |
-| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.436 / 0.573, tt 1.904 / 0.308, ff 1.226 / 0.185 ns | clock-1 (route-6) |
-| static IR drop | 3% per rail | 0.058% with ideal supplies on the met5 pins | signoff-3 |
-| scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-6 |
-| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-6 |
+| starting utilization outside macros and halos | 44% | 28.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-9 |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | signoff-4 |
+| coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | signoff-4 |
+| global route overflow | none | 0 | route-9 |
+| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.898 ns at ss (+0.169 at 11.627 ns), left to the post-route repair (+0.007 after it) | route-9 |
+| detailed route | no violation | 140 router violations after the route stage's 14 passes, 207 after the post-route stage's (miss) | route-9 |
+| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; failed: crossings, macros, slack, record; open: routing, antenna, drc, lvs, electrical, goals | signoff-4 |
+| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.254, tt +4.374, ff +4.594 ns, TNS 0; shift: -17.062, -10.018, -6.947 ns, 4,732 endpoints, all from scan_en (miss) | signoff-4 |
+| hold after extraction | WNS at least 0 | func and shift: ss +0.202, tt +0.090, ff +0.056 ns; TNS 0 | signoff-4 |
+| DRC | clean | 31 deck violations, none at the SRAM pins (miss) | signoff-4 |
+| LVS | clean | 20 shorts (miss) | signoff-4 |
+| antennas | clean | 106 nets over the ratio (miss) | signoff-4 |
+| slew | at most 0.75 ns | 416 pins over at ss, worst 3.065 ns; 2 capacitance misses (miss) | signoff-4 |
+| clock slew at tt | at most 150 ps | 142.5 ps | signoff-4 |
+| pix_clk port skew | at most 0.5 ns | 0.345 ns | signoff-4 |
+| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.494 / 0.715 (skew miss), tt 1.909 / 0.366, ff 1.222 / 0.221 ns | route-9 (`make clock-check`) |
+| static IR drop | 3% per rail | 0.053% with ideal supplies on the met5 pins | signoff-4 |
+| scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-9 (`make scan-check`) |
+| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-9 (`make own-checks`) |
 
-ECO revision, 90 MHz (run eco-0, a trial of round 1 on route-6's database, which is not final):
+ECO revision, 90 MHz (run eco-1, round 1 on route-9's final database; a trial that misses two limits):
 
 | target | limit | result | run |
 |---|---|---|---|
-| rounds | at most 3 | 1 | eco-0 |
-| instances added, resized or moved | at most 1,500 | 33 (11 added, 13 resized, 9 moved) | eco-0 |
-| setup at 11.111 ns, ss, extracted | WNS at least 0 | +0.487 ns, TNS 0 | eco-0 |
-| hold, extracted | WNS at least 0 | ss +0.257, tt +0.122, ff +0.046 ns | eco-0 |
-| insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | ss 3.433 / 0.573, tt 1.902 / 0.308, ff 1.224 / 0.185 ns (from the root input) | eco-0 |
+| rounds | at most 3 | 1 | eco-1 |
+| instances added, resized or moved | at most 1,500 | 1,690 (1,672 added, nearly all antenna diodes, 11 resized, 7 moved) (miss) | eco-1 |
+| setup at 11.111 ns, ss, extracted | WNS at least 0 | -0.261 ns on the base (TNS -0.570); +0.007 ns after the repairs, before the reroute | eco-1 |
+| hold, extracted | WNS at least 0 | ss +0.205, tt +0.091, ff +0.057 ns | eco-1 |
+| router violations | none | 412 (miss) | eco-1 |
+| insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | not run on eco-1 | - |
+| equivalence with the frozen netlist | proven | not run on eco-1 | - |
 | sign-off run | SIGNOFF PASS | not run | - |
 
 The runs are recorded in [runs/](runs/index.rst), and the sign-off's
-figures of signoff-3 in `runs/signoff.csv`. Every figure comes from the run
+figures of signoff-4 in `runs/signoff.csv`. Every figure comes from the run
 named beside it.
 
 ## Using it
@@ -136,41 +139,45 @@ core of 2,519.9 x 1,574.9 um.
 
 ## Open items
 
-- Routing: route-8 had 1,002 router violations after 12 of its 14 passes
-  (met1 153, met2 77, met3 743, met4 29), and its stage had not ended. The
-  met3 spacing markers stayed near 650 from the fifth pass on, and where
-  they lie has not been read. The met4 markers at the SRAMs' edge pins came
-  from the strip between each macro's long edge and its met4 obstruction
-  0.62 um inside, where the router ran other nets and put via pads off the
-  pin centres (route-7). That strip is
-  now closed to the router except at the pins (`flow/sram_edges.tcl`), and
-  the met4 markers fell from about 620 to 28. The via pads that still
-  overlap a pin by less than the minimum width are patched after routing
-  (`flow/pin_patch.tcl`). route-8's stuck met3 markers are vias on the
-  first met4 track 0.24 um inside each east edge, 0.19 um from the macro's
-  met3 obstruction. A first-pass trial with the columns placed so that that
-  track lies 0.12 um inside both edges left 25 met3 and 17 met4 markers near
-  the SRAM edges, against 740 and 8 (route-8's record). That column rule is
-  not in the flow yet: its full run overflowed global route by 588 edges
-  over SRAM P2, and route-7's placement, the only one of four that routed,
-  had the lowest demand by 12%.
-- route-8 has not been through the post-route stage, GDS and sign-off. The
-  post-route stage and the ECO rounds reroute the whole design in their
-  first pass, so they take as many passes as the route stage (route-7).
-- Antennas (signoff-3): 270 nets over the ratio. The post-route stage now
-  places diodes on the routed wires before its one route; it has not run on
-  a final database yet.
-- Electrical (signoff-3): 672 slew misses at ss, worst 1.813 ns. The ECO of
-  that run routed the whole design again after its repair; the post-route
-  stage now reroutes only the changed nets, and has not run on a final
-  database yet.
+- Routing (signoff-4): 192 router violations, 47 of them shorts between
+  nets. route-9's met4 tracks, with one 0.12 um inside every SRAM east edge,
+  took the met3 markers at the SRAM edges from 751 (route-8) to 8, and the
+  edge-strip closure (`flow/sram_edges.tcl`) keeps the met4 ones near zero.
+  What is left is met1 and met2 in two dense spots of the central channel:
+  above the mouth of the P0 to P2 channel and at its west end. The route
+  stage ended at 140 after 14 passes; the post-route stage's 1,739 diodes
+  and their legalization reopened it, to 207. `flow/pin_patch.tcl` still
+  runs and placed no patch on route-9.
+- Antennas (signoff-4): 106 nets over the ratio. The post-route stage
+  places diodes once, on the routed wires, and does not check the route
+  after them again.
+- Electrical (signoff-4): 416 slew misses at ss, worst 3.065 ns, and two
+  capacitance misses. The post-route stage's electrical repair runs
+  before its diodes and reroute, and nothing repairs after them.
+- Shift-mode setup (signoff-4): every miss is on scan_en. The crossing
+  bound between pix_clk and cfg_clk also applies to scan_en, whose input
+  delay is on pix_clk (a constraint fault), and the scan_en distribution is
+  a chain of 20 buffers in series from the electrical repairs, 11 ns at ss,
+  not a tree.
+- Shift-mode reset crossings (signoff-4): 1,029 crossings from cfg_rst_n
+  and pix_rst_n without an entry, while test_mode bypasses the reset
+  synchronizers. Not analysed yet.
+- SRAM obstructions (signoff-4): the route stage adds the edge-strip
+  obstructions to the SRAM master in the database, and the run-time LEF
+  that the configuration names does not carry them. The fix is to write
+  them into that LEF copy.
+- Clock skew at ss (own check on route-9): 0.715 ns against 0.6, between
+  a block-engine register and SRAM P3's clk1; insertion delay 3.494 ns
+  against 3.5. tt and ff pass.
 - The die area and starting utilization miss the 44% outline (outline-1 to
   outline-3). The SRAMs block met1 to met3 over their area, so the nets
   between vertical channels can cross a macro row only in the central
   channel and the corridors; the best of three floorplans still overflowed
   by 26,122 edges.
-- The ECO revision's rounds ran only on route-6's database (eco-0). Neither
-  its sign-off run nor `signoff run --release` has run.
+- The ECO revision (eco-1): round 1 on route-9's final database added
+  1,672 cells, nearly all antenna diodes for the base's antenna faults,
+  over the 1,500 limit, and left 412 router violations. Its views, own
+  checks, sign-off run and `signoff run --release` have not run.
 - Mutants survive that no test can catch (function-1): the redundant
   `~frame_error` term of the block engine's `frame_clean`, a first-word wait
   cleared by an abort, and the previous width loaded while the engine clock
