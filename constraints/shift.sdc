@@ -45,6 +45,14 @@ set_input_delay {*}$pix_outside -max $port_delay $scan_enable
 set_input_delay {*}$pix_outside -min 0.0 $scan_enable
 set_input_delay {*}$cfg_outside -max $port_delay -add_delay $scan_enable
 set_input_delay {*}$cfg_outside -min 0.0 -add_delay $scan_enable
+# the tester launches scan_en once in each shift cycle, with both clocks
+# pulsed in phase at the shift period, so every register sees it one shift
+# period after its launch, whichever clock the register is on. The bound from
+# the port states that period for both launches. Named by the port, it is
+# more specific than the clock-domain crossing bound below and takes
+# precedence over it, which would otherwise hold the launch on one clock to
+# the registers of the other clock.
+set_max_delay $shift_period -from $scan_enable
 
 # register port and chain 7
 set cfg_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}]

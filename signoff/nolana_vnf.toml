@@ -85,6 +85,12 @@ modes = ["func"]
 reason = "cfg_rst_n asserts asynchronously and is released through the register reset synchronizer (vnf_reset_sync), whose output resets the cfg_clk domain"
 
 [[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizers are bypassed (vnf_reset_sync), so in shift each raw reset reaches the reset pins of its own domain's registers directly; the tester changes it only with both clocks stopped, as the shift constraints state, and they bound its tree to 20 ns"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_param_sync.transfer_copy"]
 reason = "the transfer copy of the parameter set is written in the cfg_clk domain only while the transfer request is low and its acknowledge has fallen, and the pixel domain takes it into the shadow set only after the synchronized request has risen"
