@@ -53,13 +53,13 @@ $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/4_place.odb flow/scan.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/5_1_scan.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_1_scan.odb flow/cts.tcl flow/clock.tcl flow/clock_balance.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
+	@$(STAMP) $@ $(FLOW_DIR)/5_1_scan.odb flow/cts.tcl flow/clock.tcl flow/clock_balance.tcl flow/test_enable.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
 
 $(FLOW_DIR)/global_route.hash: $(FLOW_DIR)/5_2_cts.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/5_2_cts.odb flow/global_route.tcl $(SETUP) $(SDC) THREADS=$(THREADS)
 
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/5_3_global_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_3_global_route.odb flow/route.tcl flow/sram_edges.tcl $(SETUP) ROUTE_THREADS=$(ROUTE_THREADS)
+	@$(STAMP) $@ $(FLOW_DIR)/5_3_global_route.odb flow/route.tcl $(SETUP) ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(FLOW_DIR)/post_route.hash: $(FLOW_DIR)/5_4_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/5_4_route.odb flow/post_route.tcl flow/pin_patch.tcl flow/extract.tcl $(SETUP) $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)

@@ -8,8 +8,15 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 # the router keeps to the signal layers set above, met1 to met4; the supply
 # straps own met5. It stops after 14 passes at most, so that the stage
 # always ends with a database; what is left is counted below.
-source flow/sram_edges.tcl
-puts "sram_edge_obstructions [close_sram_edges]"
+# the run-time SRAM LEF closes the met4 edge strips (flow/setup.tcl); a
+# database built from another LEF would route into them
+set master [[lindex [sram_instances] 0] getMaster]
+set strips 0
+foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "met4" && [$box yMin] == 0 && [$box yMax] == 620} { incr strips }
+}
+if {!$strips} { error "the SRAM master has no met4 obstruction over its edge strips" }
+puts "sram_edge_strips_south $strips"
 file delete $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 -droute_end_iter 13
 check_antennas -report_file $report_dir/route_antennas.txt

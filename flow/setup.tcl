@@ -56,6 +56,55 @@ set channel [open $sram_dir/lef/$sram_master.lef]
 set text [read $channel]
 close $channel
 regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "&\n\\1ANTENNAGATEAREA 0.06 ;" text
+
+# met4 obstruction over the edge strips between the edge pins
+# The macro's own met4 obstruction starts 0.62 um inside its long edges, so a
+# met4 track in that strip looks free to the router, but a wire there breaks
+# the spacing to the obstruction. The copy closes the strip from the edge to
+# 0.62 um in, except 0.5 um either side of each met4 pin's centre, which keeps
+# the pin's own via pad at the minimum spacing from it. Lengths are in nm.
+proc sram_edge_strips {text} {
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} { error "no SIZE in the SRAM LEF" }
+    set width [expr {round($width * 1000)}]
+    set height [expr {round($height * 1000)}]
+    set depth 620
+    set clear 500
+    set pin ""
+    set layer ""
+    set rects {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+        if {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} { set pin ""; continue }
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+        if {$pin ne "" && $layer eq "met4" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            lappend rects [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]
+        }
+    }
+    if {![llength $rects]} { error "no met4 pins in the SRAM LEF" }
+    set strips {}
+    foreach {y0 y1} [list 0 $depth [expr {$height - $depth}] $height] {
+        set gaps {}
+        foreach rect $rects {
+            lassign $rect x0 pin_y0 x1 pin_y1
+            if {$pin_y1 <= $y0 || $pin_y0 >= $y1} continue
+            set centre [expr {($x0 + $x1) / 2}]
+            lappend gaps [list [expr {$centre - $clear}] [expr {$centre + $clear}]]
+        }
+        set x 0
+        foreach gap [lsort -integer -index 0 $gaps] {
+            lassign $gap gap0 gap1
+            if {$gap0 > $x} { lappend strips [list $x $y0 $gap0 $y1] }
+            if {$gap1 > $x} { set x $gap1 }
+        }
+        if {$x < $width} { lappend strips [list $x $y0 $width $y1] }
+    }
+    return $strips
+}
+set obstruction "   LAYER  met4 ;\n"
+foreach strip [sram_edge_strips $text] {
+    append obstruction "      RECT  [join [lmap value $strip {format %.3f [expr {$value / 1000.0}]}]] ;\n"
+}
+if {![regsub -line {^\s*OBS\s*$} $text "&\n[string trimright $obstruction \n]" text]} { error "no OBS in the SRAM LEF" }
 write_if_changed $sram_lef $text
 
 # timing
