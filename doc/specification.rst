@@ -404,7 +404,13 @@ their test enable. The shift timing mode holds only ``test_mode`` constant.
 It times ``scan_en`` as an input with the same 12 ns budget as the other
 ports (30% of the 40 ns shift period) against both clocks, so that its buffer
 tree to every scan flop and clock-gate test enable is checked for setup and
-hold. In ``func`` mode both test inputs are held at 0.
+hold. The tester launches ``scan_en`` once per shift cycle with both clocks
+in phase, so both launches are bounded by one shift period at the registers
+of either clock, in place of the crossing bound between the clocks. The
+flow builds the ``scan_en`` distribution after the clock tree as a buffered
+tree: leaf buffers drive at most 24 loads each, clustered by position, and
+each higher buffer at most 6. In ``func`` mode both test inputs are held at
+0.
 
 Memories
 --------
@@ -558,9 +564,10 @@ in route-8's record, which left 25 met3 markers near all the SRAM edges.
 The macro's met4 obstruction starts 0.62 um inside its long
 edges, so the strip in front of it looks free to the router, but a wire
 there breaks the spacing to the obstruction, and a via pad beside a pin off
-its centre breaks the spacing to the next pin. The flow closes that strip to
-the router except 0.5 um either side of each pin centre, before detailed
-routing. The top edge of every macro lies 0.8 to 1.5 um above a multiple of
+its centre breaks the spacing to the next pin. The flow's run-time copy of
+the macro's LEF closes that strip with a met4 obstruction except 0.5 um
+either side of each pin centre, so that the layout and the LEF it was made
+with agree. The top edge of every macro lies 0.8 to 1.5 um above a multiple of
 6.9 um. Soft blockages keep the mouths of the south vertical channels free
 for wires, and cover the north vertical channels over their full height: those carry the
 data pins of both their macros and, between A and B, the register port down

@@ -8,11 +8,14 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 # clock tree
 source flow/clock.tcl
 
-# test enable of the clock gates
-# every copy of a clock gate shares its original's test enable, so that net
-# grows to one pin for each copy. The functional mode holds scan_en and
-# test_mode constant, and the repair sees their nets only with the case
-# analysis taken off.
+# test enable of the scan flops and the clock gates
+# every copy of a clock gate shares its original's test enable, so the
+# scan_en tree is built once the copies exist. The functional mode holds
+# scan_en and test_mode constant, and the repair sees their nets only with
+# the case analysis taken off.
+source flow/test_enable.tcl
+set test_enable_tree [test_enable::build scan_en]
+puts $test_enable_tree
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
@@ -52,6 +55,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set channel [open $report_dir/cts.txt w]
 puts $channel "instances [llength [$block getInsts]]"
+puts $channel "test_enable_tree $test_enable_tree"
 set scene [sta::find_scene $slow_corner]
 puts $channel "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
 puts $channel "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
