@@ -38,11 +38,23 @@ read_sdc $sdc_shift
 puts $report [slack_line before_shift]
 read_constraints $pix_clk_target
 
+global_route -start_incremental
+
+# antennas
+# diodes beside the gates of the nets that break the ratio on the routed
+# wires. They go in first, so that the electrical repair sees their load and
+# one detailed route serves them and the repairs. The reroute moves wires, so
+# the margin is 20%.
+check_antennas -report_file $report_dir/post_route_antennas_before.txt
+set antennas_before [ant::antenna_violation_count]
+if {$antennas_before > 0} {
+    repair_antennas $diode_master -iterations 1 -ratio_margin 20
+}
+
 # repairs on extracted parasitics
 # the test inputs' case analysis is lifted for the electrical repair, which
 # leaves a constant net alone. Setup is repaired by sizing and pin swaps
 # only, since a routed net has no global route to build a buffer tree from.
-global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_constraints $pix_clk_target
@@ -51,15 +63,6 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_
 read_sdc $sdc_shift
 repair_timing -hold -hold_margin $hold_margin
 read_constraints $pix_clk_target
-
-# antennas
-# diodes beside the gates of the nets that break the ratio on the routed
-# wires, placed now so that one detailed route serves them and the repairs
-check_antennas -report_file $report_dir/post_route_antennas_before.txt
-set antennas_before [ant::antenna_violation_count]
-if {$antennas_before > 0} {
-    repair_antennas $diode_master -iterations 1 -ratio_margin 10
-}
 
 # legalization with the unchanged cells held in place
 # returns the nets of every added, resized or moved cell and every new net
