@@ -46,8 +46,7 @@ legalize_and_reroute
 # antennas
 # diodes only: the router's jumpers to met4 left short met4 pieces that broke
 # the minimum-area and spacing rules. The detailed route's wires read more
-# area than the global route's estimate (302 nets over after route-9's
-# detailed route, with a margin of 30%), so the margin is 50%. The diodes
+# area than the global route's estimate, hence the margin of 50%. The diodes
 # load long nets, so the electrical repair runs again after them.
 repair_antennas $diode_master -iterations 5 -ratio_margin 50 -diode_only
 repair_electrical

@@ -1,10 +1,10 @@
 # scan_en distribution
 # The electrical repair buffers a net by its wire length and slew, and on the
 # scan_en net, one pin for every scan flop and clock-gate test enable over the
-# whole die, it left chains of up to 18 buffers in series (route-9). This builds a
-# buffered tree in its place: the loads are split by recursive bisection of
-# their positions into equal clusters of at most leaf_fanout pins, each driven by a
-# buffer beside the load nearest the cluster's centre, and the buffers are
+# whole die, it leaves long chains of buffers in series. This builds a
+# buffered tree in their place: the loads are split by recursive bisection
+# of their positions into equal clusters of at most leaf_fanout pins, each
+# driven by a buffer beside the load nearest the cluster's centre, and the buffers are
 # clustered again in the same way, at most branch_fanout per buffer, until
 # the input buffer drives at most branch_fanout of them. The stage's
 # electrical repair and legalization follow.
