@@ -190,6 +190,18 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
+# central channel in front of the P0 to P2 channel
+# the block engine's logic packs the central channel where the P0 to P2
+# channel opens into it, and the wires that turn into that channel cross it
+# there: the detailed router's markers and the global router's met3
+# overflow gathered in front of this mouth and nowhere else. A soft blockage
+# the channel's width across and mouth_front high keeps the global placer's
+# cells off it.
+set x0 [expr {$column_x(1) + $sram_width}]
+set x1 $column_x(2)
+set front [odb::dbBlockage_create $block [microns $x0] [microns $south_top] [microns $x1] [microns [expr {$south_top + $mouth_front}]]]
+$front setSoft
+
 # north channels
 # the vertical channels of the north row carry the data pins of both their
 # macros and, between A and B, the register port down to the central channel.

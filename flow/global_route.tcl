@@ -17,8 +17,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # global route
-# overflow stops the stage
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# overflow stops the stage. The router gets 100 rounds to remove overflow
+# in place of 50, since the overflow it leaves is a few edges of one or two
+# tracks each, and still falling when the default rounds end.
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # repair with global-route parasitics
 # each repair is followed by legalization and an incremental route of the
@@ -57,7 +59,7 @@ check_placement -verbose
 # already routed, and a clock net rerouted so can lose the central channel
 # and climb a vertical channel. A full route weighs all nets together again.
 # The electrical repair then sees the final global routes.
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 repair_electrical
 check_placement -verbose
 

@@ -130,6 +130,7 @@ set die_margin 5.0
 set corridor 15.0
 set macro_halo 10.0
 set mouth_length 30.0
+set mouth_front 50.0
 set macro_pitch_y 6.9
 set macro_top_offset 0.8
 set east_track_inset 0.12
