@@ -9,9 +9,10 @@ puts "threads $threads"
 # signals on met1 to met4 and the clock on met3 and met4. The vertical
 # channels between the north macros need nearly all their met2 and met4
 # tracks, and the clock's junction nets leave the junction on met3, so only
-# met1 keeps a large reserve for pin access.
+# met1 keeps a large reserve for pin access. met2 keeps none: the 10% it
+# kept left the P0 to P2 channel a track short on a few edges.
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock met3-[lindex $signal_layers end]
-set layer_adjustments {met1 0.3 met2 0.1 met3 0.0 met4 0.0}
+set layer_adjustments {met1 0.3 met2 0.0 met3 0.0 met4 0.0}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
