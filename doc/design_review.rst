@@ -175,10 +175,20 @@ in the interface specification before the register side was built.
      - The shift constraints hold only ``test_mode`` constant and give
        ``scan_en`` an input delay of 12 ns (30% of the 40 ns shift period)
        against both clocks, so the tree is timed in both directions at
-       25 MHz. The flow's hold repair in shift mode covers it.
-     - The flow's shift-mode hold repair after the clock tree and in the
-       post-route stage sees the tree from run route-7 on. The sign-off's
-       shift-mode slack with it has not run yet.
+       25 MHz. The flow's hold repair in shift mode covers it. Both
+       launches are bounded by one shift period from the port, ahead of
+       the 11.1 ns crossing bound between the clocks, which had held them
+       too. The clock-tree stage builds the ``scan_en`` distribution as a
+       buffered tree of three levels in place of the repairs' buffer
+       chains.
+     - signoff-4 on route-9 found 4,732 shift-mode setup misses, -17.062 ns
+       at ss, all from ``scan_en``: the crossing bound held it, and the
+       repairs had left chains of up to 18 buffers. With the port bound, a
+       scratch timing session on route-9's final database and ss SPEF gave
+       +7.425 ns of shift-mode setup slack at ss, the worst path a real
+       crossing. The tree, on route-9's clock-tree database with placement
+       parasitics, gave +8.06 ns. The sign-off has not yet run on a routed
+       database with both.
    * - DR17
      - The own clock check took insertion delay from the root buffer's
        input, which left out the wire from the ``pix_clk`` pin to the root.

@@ -34,6 +34,18 @@ counts. The met4 tracks at the SRAM east edges (route-9) removed the
 router's met3 markers there. The 90 MHz ECO revision's state is given in
 its table below.
 
+Since signoff-4 the flow has changed, and no sign-off has run on it yet:
+the shift constraints bound scan_en by one shift period at both clocks
+(ae3ca9b), the reset bypass in shift mode has a crossing entry (ae3ca9b),
+the run-time SRAM LEF carries the edge-strip obstructions (27caa46), the
+clock-tree stage builds the scan_en distribution as a buffered tree
+(774d0a8), the antenna repairs have larger margins and the post-route
+diodes go in before its electrical repair (6243aef), a soft blockage keeps
+cells off the central channel in front of the P0 to P2 mouth (0d178ba),
+and the global route keeps no met2 reserve (8466cc5). route-10 and route-11
+record the runs of these changes; the tables below still give signoff-4
+and route-9.
+
 Base revision, 86 MHz:
 
 | target | limit | result | run |
@@ -142,7 +154,8 @@ core of 2,519.9 x 1,574.9 um.
 - Routing (signoff-4): 192 router violations, 47 of them shorts between
   nets. route-9's met4 tracks, with one 0.12 um inside every SRAM east edge,
   took the met3 markers at the SRAM edges from 751 (route-8) to 8, and the
-  edge-strip closure (`flow/sram_edges.tcl`) keeps the met4 ones near zero.
+  edge-strip obstructions, now in the run-time SRAM LEF (`flow/setup.tcl`),
+  keep the met4 ones near zero.
   What is left is met1 and met2 in two dense spots of the central channel:
   above the mouth of the P0 to P2 channel and at its west end. The route
   stage ended at 140 after 14 passes; the post-route stage's 1,739 diodes
@@ -154,18 +167,21 @@ core of 2,519.9 x 1,574.9 um.
 - Electrical (signoff-4): 416 slew misses at ss, worst 3.065 ns, and two
   capacitance misses. The post-route stage's electrical repair runs
   before its diodes and reroute, and nothing repairs after them.
-- Shift-mode setup (signoff-4): every miss is on scan_en. The crossing
-  bound between pix_clk and cfg_clk also applies to scan_en, whose input
-  delay is on pix_clk (a constraint fault), and the scan_en distribution is
-  a chain of 20 buffers in series from the electrical repairs, 11 ns at ss,
-  not a tree.
+- Shift-mode setup (signoff-4): every miss was on scan_en, which the
+  crossing bound between the clocks held, through chains of up to 18
+  buffers. The constraints now bound it by one shift period (ae3ca9b),
+  which on route-9's final database gives +7.425 ns at ss in a scratch
+  timing session, and the clock-tree stage builds a tree (774d0a8). The
+  sign-off has not run on a database with both.
 - Shift-mode reset crossings (signoff-4): 1,029 crossings from cfg_rst_n
-  and pix_rst_n without an entry, while test_mode bypasses the reset
-  synchronizers. Not analysed yet.
-- SRAM obstructions (signoff-4): the route stage adds the edge-strip
-  obstructions to the SRAM master in the database, and the run-time LEF
-  that the configuration names does not carry them. The fix is to write
-  them into that LEF copy.
+  and pix_rst_n while test_mode bypasses the reset synchronizers. They now
+  have a shift-mode entry of scheme `other` (ae3ca9b), with which the
+  sign-off's crossings check passed on route-9 (`--only crossings`); the
+  sign-off takes that scheme on its reason and does not verify it.
+- SRAM obstructions (signoff-4): the route stage added the edge-strip
+  obstructions to the SRAM master in the database. The run-time LEF copy
+  carries them from the floorplan on (27caa46); the macros check has not
+  run on a database built with it.
 - Clock skew at ss (own check on route-9): 0.715 ns against 0.6, between
   a block-engine register and SRAM P3's clk1; insertion delay 3.494 ns
   against 3.5. tt and ff pass.
