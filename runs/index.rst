@@ -42,6 +42,8 @@ route-8        d638d3b   detailed route       -                    -      -     
 route-9        fd2374d   GDS and views        -0.898 at 10.56 ns   -6.57  +0.021  0         207    290,540 um2
 signoff-4      8bd1dea   sign-off             +0.254 at 11.627 ns  0      +0.056  -         31     306,187 um2
 eco-1          8bd1dea   ECO round 1 (trial)  +0.007 at 11.111 ns  0      +0.057  -         412    -
+route-10       6243aef   global route (stop)  -                    -      -       164       -      254,487 um2
+route-11       8466cc5   detailed route       -1.323 at 10.56 ns   -12.2  +0.015  0         139    254,797 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -58,7 +60,8 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `route-6 <route-6.rst>`_, `signoff-3 <signoff-3.rst>`_,
 `clock-1 <clock-1.rst>`_, `outline-2 <outline-2.rst>`_, `outline-3 <outline-3.rst>`_,
 `route-7 <route-7.rst>`_, `eco-0 <eco-0.rst>`_, `route-8 <route-8.rst>`_,
-`route-9 <route-9.rst>`_, `signoff-4 <signoff-4.rst>`_, `eco-1 <eco-1.rst>`_.
+`route-9 <route-9.rst>`_, `signoff-4 <signoff-4.rst>`_, `eco-1 <eco-1.rst>`_,
+`route-10 <route-10.rst>`_, `route-11 <route-11.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -110,3 +113,8 @@ with eight routing passes in place of the later 14, on route-6's final
 database; its slack is that of the extracted round, hold the fast corner's.
 route-8's DRC figure is the router's count after its twelfth pass, with
 its stage still running.
+
+route-10 stopped in its global-route stage on overflow; its cell area is
+that of placement. route-11's WNS, TNS and hold are those of its global
+route, its DRC figure the router's count after the route stage, and its
+cell area that of placement.
