@@ -43,7 +43,7 @@ route-9        fd2374d   GDS and views        -0.898 at 10.56 ns   -6.57  +0.021
 signoff-4      8bd1dea   sign-off             +0.254 at 11.627 ns  0      +0.056  -         31     306,187 um2
 eco-1          8bd1dea   ECO round 1 (trial)  +0.007 at 11.111 ns  0      +0.057  -         412    -
 route-10       6243aef   global route (stop)  -                    -      -       164       -      254,487 um2
-route-11       8466cc5   detailed route       -1.323 at 10.56 ns   -12.2  +0.015  0         139    254,797 um2
+route-11       8466cc5   post-route (stop)    -1.323 at 10.56 ns   -12.2  +0.015  0         139    254,797 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -117,4 +117,5 @@ its stage still running.
 route-10 stopped in its global-route stage on overflow; its cell area is
 that of placement. route-11's WNS, TNS and hold are those of its global
 route, its DRC figure the router's count after the route stage, and its
-cell area that of placement.
+cell area that of placement; its post-route stage was stopped in its
+reroute.

@@ -104,3 +104,35 @@ on met3 and 2 on met4. They are no longer in one spot:
 Decision: the blockage moved the markers rather than removing them. The
 met3 markers at the SRAM east edges came back, on the edges of four macros,
 with the same tracks as route-9; their cause is not yet read.
+
+Post-route stage (stopped)
+--------------------------
+
+The stage found 272 antenna nets on the routed wires and placed 1,630
+diodes (route-9: 1,739), then ran its electrical repair (51 resized, 18
+buffers on 116 nets), hold repair (2 buffers) and setup repair (108
+resized, 21 pin swaps). The legalization with the unchanged cells locked
+moved the changed cells 10,793 um in all. The first reroute stopped on
+DRT-1231 at u_video_in.line_open's RESET_B, and the stage removed that
+net's wires and routed again. The reroute's passes then read:
+
+=====  ========  ========
+pass   route-9   route-11
+=====  ========  ========
+0      14,896    30,612
+3      3,281     15,490
+8      1,059     13,044
+=====  ========  ========
+
+After pass 8, 5,522 met1, 3,403 met2, 1,968 met3 and 379 met4 shorts and
+1,758 spacing markers remained, falling by about 500 a pass. The stage was
+stopped there, at 20:27, since it would not have converged in its 14
+passes; no post-route database or final database was written.
+
+Decision: placing the post-route diodes into a routed design and
+legalizing around them breaks far more routes than it repairs, here twice
+as many as in route-9, and the larger global-route margin did not reduce
+the diodes that the detailed route needs (272 nets against 302). The
+antenna repair has to move into the route stage, where the router can
+take the diodes into its own passes, before the post-route stage can
+change only what it must.

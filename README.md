@@ -43,8 +43,11 @@ clock-tree stage builds the scan_en distribution as a buffered tree
 diodes go in before its electrical repair (6243aef), a soft blockage keeps
 cells off the central channel in front of the P0 to P2 mouth (0d178ba),
 and the global route keeps no met2 reserve (8466cc5). route-10 and route-11
-record the runs of these changes; the tables below still give signoff-4
-and route-9.
+record the runs of these changes. route-11 routed with no overflow and
+ended its route stage with 139 router violations; its post-route stage,
+whose 1,630 diodes broke about 30,000 routes, did not converge and was
+stopped, so it has no final database. The tables below still give
+signoff-4 and route-9.
 
 Base revision, 86 MHz:
 
@@ -163,7 +166,11 @@ core of 2,519.9 x 1,574.9 um.
   runs and placed no patch on route-9.
 - Antennas (signoff-4): 106 nets over the ratio. The post-route stage
   places diodes once, on the routed wires, and does not check the route
-  after them again.
+  after them again. In route-11 those diodes (1,630) and their
+  legalization broke about 30,000 routes, and the stage's reroute did not
+  converge; a 50% margin in the global-route repair left 272 nets over
+  after the detailed route against route-9's 302. The antenna repair has
+  to move into the route stage.
 - Electrical (signoff-4): 416 slew misses at ss, worst 3.065 ns, and two
   capacitance misses. The post-route stage's electrical repair runs
   before its diodes and reroute, and nothing repairs after them.
