@@ -4,7 +4,7 @@ ECO_BASE ?= $(FLOW_DIR)/6_final.odb
 ECO_LOGS = $(ECO_DIR)/logs
 # rounds that the revision takes, at most three, each with its script
 # eco/roundN.tcl; the last one's database is copied to final.odb and final.gds
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 1 2
 ECO_FINAL = $(ECO_DIR)/final
 ECO_VIEWS = $(ECO_DIR)/handoff
 
@@ -27,7 +27,7 @@ $(ECO_FINAL).gds: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).gds)
 # named nets without router access (eco/eco.tcl) and runs again.
 define eco_round
 $(ECO_DIR)/round$(1).hash: $(ECO_INPUT_$(1)) FORCE
-	@$$(STAMP) $$@ $(ECO_INPUT_$(1)) eco/round$(1).tcl eco/eco.tcl flow/repair_extracted.tcl flow/pin_patch.tcl flow/clock_guides.tcl flow/extract.tcl \
+	@$$(STAMP) $$@ $(ECO_INPUT_$(1)) eco/round$(1).tcl eco/round1.tcl eco/eco.tcl flow/repair_extracted.tcl flow/pin_patch.tcl flow/clock_guides.tcl flow/extract.tcl \
 	    $$(SETUP) $$(SDC) ECO_PERIOD=$$(ECO_PERIOD) THREADS=$$(THREADS) ROUTE_THREADS=$$(ROUTE_THREADS)
 
 $(ECO_DIR)/round$(1).odb: $(ECO_DIR)/round$(1).hash

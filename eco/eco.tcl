@@ -42,6 +42,22 @@ proc eco_slack_line {label} {
     return $line
 }
 
+# setup at the slow corner and hold at every corner met in both modes;
+# the functional constraints stay loaded after it
+proc eco_met {} {
+    global eco_period sdc_shift corners slow_corner
+    set met 1
+    foreach sdc [list {} $sdc_shift] {
+        if {$sdc ne ""} { read_sdc $sdc }
+        if {[eco_worst $slow_corner max] < 0} { set met 0 }
+        foreach corner $corners {
+            if {[eco_worst $corner min] < 0} { set met 0 }
+        }
+    }
+    read_constraints $eco_period
+    return $met
+}
+
 # both modes; the functional constraints stay loaded after it
 proc eco_slack_lines {label} {
     global eco_period sdc_shift
@@ -50,6 +66,17 @@ proc eco_slack_lines {label} {
     lappend lines [eco_slack_line ${label}_shift]
     read_constraints $eco_period
     return $lines
+}
+
+# flops and clock gates as the timer's instances
+proc eco_sequential_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        lappend cells [sta::find_instance [$inst getName]]
+    }
+    return $cells
 }
 
 # every instance but fill as name -> {x y orientation master}
@@ -283,9 +310,8 @@ proc eco_begin {round} {
 proc eco_finish {} {
     global report_dir eco_before eco_before_pins eco_report eco_label diode_master fill_masters
 
-    # Flops keep their places, so a flop that the repairs resized gets its
-    # own master back. Holding them with dont_touch instead stopped
-    # repair_design, which buffers in front of a flop's input (RSZ-3006).
+    # Flops keep their places, so a flop that the electrical or hold repair
+    # resized gets its own master back (the setup repair holds them).
     set restored 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]

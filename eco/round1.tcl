@@ -3,7 +3,9 @@ source flow/pin_patch.tcl
 source flow/clock_guides.tcl
 source eco/eco.tcl
 
-eco_begin 1
+# eco/round2.tcl runs this round again on the first round's database
+if {![info exists eco_round]} { set eco_round 1 }
+eco_begin $eco_round
 
 # repairs on the extracted parasitics, read again before each judgement
 # (flow/repair_extracted.tcl). The electrical repair runs with the test
@@ -12,8 +14,13 @@ eco_begin 1
 # constant. Setup is repaired by resizing and pin swaps only: on a routed
 # database the buffer removal move crashed the resizer and the buffering
 # move stopped with RSZ-0074. The margin covers the longer wires that a
-# rerouted net takes in a routed design.
-source flow/repair_extracted.tcl
-foreach line [repair_on_extraction $eco_spef_dir $eco_period 0.1 5] { puts $eco_report $line }
+# rerouted net takes in a routed design. Flops and clock gates keep their
+# masters through the setup repair (eco_sequential_cells), since their
+# places are frozen. A later round whose input already meets setup and hold
+# in both modes at every corner repairs nothing and copies its input.
+if {$eco_round == 1 || ![eco_met]} {
+    source flow/repair_extracted.tcl
+    foreach line [repair_on_extraction $eco_spef_dir $eco_period 0.1 5 [eco_sequential_cells]] { puts $eco_report $line }
+}
 
 eco_finish

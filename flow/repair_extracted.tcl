@@ -17,8 +17,11 @@
 # pass changes no cell.
 #
 # spef_dir holds CORNER.spef for every corner; period is the constraints'
-# pix_clk period; margin is the setup margin (ns) of the timing repair.
-# Returns the lines that describe the passes.
+# pix_clk period; margin is the setup margin (ns) of the timing repair;
+# held lists instances that the setup repair must not resize (dont_touch
+# for that repair only, since on a flop it stops the electrical repair's
+# buffering in front of the flop's input, RSZ-3006). Returns the lines that
+# describe the passes.
 
 proc read_extraction {spef_dir} {
     foreach corner $::corners {
@@ -39,7 +42,7 @@ proc cell_signature {} {
     return $signature
 }
 
-proc repair_on_extraction {spef_dir period margin passes} {
+proc repair_on_extraction {spef_dir period margin passes {held {}}} {
     global hold_margin sdc_shift
     set lines {}
     for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -49,7 +52,9 @@ proc repair_on_extraction {spef_dir period margin passes} {
         repair_design
         read_constraints $period
         read_extraction $spef_dir
+        if {[llength $held]} { set_dont_touch $held }
         repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+        if {[llength $held]} { unset_dont_touch $held }
         read_extraction $spef_dir
         repair_timing -hold -hold_margin $hold_margin
         read_sdc $sdc_shift
