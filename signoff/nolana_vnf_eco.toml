@@ -22,6 +22,11 @@ vars = { pix_clk_period = "11.111" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# the power and IR drop of the workload at the revision's period; the bench
+# takes the first +period_ns it is given
+[power]
+workload = "test=workload +period_ns=11.111"
+
 [[goal]]
 figure = "period_ns"
 max = 11.111
