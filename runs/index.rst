@@ -57,6 +57,10 @@ clock-3        bfc7ee4+  global route         -1.087 at 10.56 ns   -8.44  +0.020
 route-17       c11b9b7   GDS and views        -0.224 at 10.56 ns   -      +0.052  -         1      295,958 um2
 signoff-7      c11b9b7+  sign-off             +0.347 at 11.627 ns  0      +0.050  -         0      308,810 um2
 eco-2          c11b9b7   ECO round 1 (trial)  -0.202 at 11.111 ns  -0.20  +0.053  -         0      -
+eco-3          6b437fe   ECO rounds 1 and 2   +0.150 at 11.111 ns  0      +0.050  -         0      -
+signoff-8      6b437fe   ECO sign-off         +0.150 at 11.111 ns  0      +0.050  -         0      308,911 um2
+route-18       6b437fe+  probe stage (stop)   -                    -      -       -         -      -
+release-1      1b7b94a   release bars         +0.347 / +0.150      0      +0.050  -         0      -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -79,7 +83,8 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `route-14 <route-14.rst>`_, `signoff-5 <signoff-5.rst>`_, `route-15 <route-15.rst>`_,
 `route-16 <route-16.rst>`_, `signoff-6 <signoff-6.rst>`_, `grt-1 <grt-1.rst>`_,
 `clock-3 <clock-3.rst>`_, `route-17 <route-17.rst>`_, `signoff-7 <signoff-7.rst>`_,
-`eco-2 <eco-2.rst>`_.
+`eco-2 <eco-2.rst>`_, `eco-3 <eco-3.rst>`_, `signoff-8 <signoff-8.rst>`_,
+`route-18 <route-18.rst>`_, `release-1 <release-1.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -173,3 +178,13 @@ diodes. signoff-7 is the full sign-off run on route-17's final database
 with two stale pending rows (see its record); its hold is the worst at any
 corner (ff). eco-2's WNS, TNS and hold are those after its repairs, before
 its reroute.
+
+eco-3's WNS, TNS and hold are those of round 2's input, round 1's routed
+database extracted again; its hold is the worst at any corner (ff).
+signoff-8 is the full sign-off run of the ECO revision on eco-3's final
+database; its hold is the worst at any corner (ff). route-18 ran an
+uncommitted stage after the post-route stage on copies of route-17's
+folder, twice (see its record); neither version was kept.
+
+release-1 is the pair of release runs on both revisions; its WNS is the
+base's at 11.627 ns and the ECO revision's at 11.111 ns.

@@ -23,16 +23,22 @@ green, register side red).
 
 ## Targets and results
 
-The design is not signed off, and release 1.0 has not been made. The last
-full sign-off run, signoff-7 on route-17 (flow of commit c11b9b7), ends in
-SIGNOFF FAIL with 26 checks passed. Setup and hold now pass in both modes
-at every corner, and the antenna, routing, DRC and LVS checks are clean;
-antenna and slack failed only on their stale pending rows, which are
-removed. Open under pending rows: electrical (279 slew misses at ss, none
-at tt or ff) and the die-area goal. The own clock check fails at ss on
-insertion delay (3.599 ns against 3.5); skew passes at every corner. The
-90 MHz ECO revision ran one trial round on route-16 (eco-2); it has not
-been run on route-17 and has no sign-off run.
+Neither revision is signed off, and release 1.0 is not made: `signoff run
+--release` (release-1, commit 1b7b94a) ends in SIGNOFF FAIL on both, with
+29 checks passed each.
+
+- Base, 86 MHz: route-17 (flow of c11b9b7), sign-off run signoff-7. Setup,
+  hold, routing, DRC, LVS, antennas, equivalence, power and IR pass. Open
+  under pending rows: slew (279 pins at ss, none at tt or ff) and the
+  die-area goal. The own clock check misses insertion delay at ss (3.599
+  ns against 3.5); skew passes at every corner.
+- ECO revision, 90 MHz: eco-3, two rounds on route-17 (ECO scripts of
+  6b437fe), sign-off run signoff-8. Setup at 11.111 ns, hold, equivalence
+  with the frozen netlist, the frozen check, routing, DRC, LVS and antennas
+  pass with 20 changed instances. It keeps the base's open items: slew
+  (225 pins at ss), the die-area goal and insertion delay at ss (3.601 ns).
+  Its release run also failed its record check, since the power figure was
+  recorded only afterwards (see release-1).
 
 Since signoff-6 the post-route stage and the ECO round judge their repairs
 on the extraction, read again after each pass, in place of the resizer's
@@ -56,6 +62,7 @@ Base revision, 86 MHz:
 | sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: antenna, slack (pending rows with nothing under them, removed); open: electrical, goals | signoff-7 |
 | setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.347, tt +4.344, ff +4.578 ns; shift: ss +8.040, tt +9.454, ff +10.036 ns; TNS 0 | signoff-7 |
 | hold after extraction | WNS at least 0 | func and shift: ss +0.306, tt +0.115, ff +0.050 ns; TNS 0 | signoff-7 |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) | release-1 |
 | DRC | clean | 0 | signoff-7 |
 | LVS | clean | clean | signoff-7 |
 | antennas | clean | 0 nets over the ratio | signoff-7 |
@@ -67,21 +74,29 @@ Base revision, 86 MHz:
 | scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-17 |
 | four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-16 (RTL), route-17 (netlist) |
 
-ECO revision, 90 MHz (run eco-2, round 1 on route-16's final database; a
-trial of the ECO scripts, since the base has moved to route-17):
+ECO revision, 90 MHz (run eco-3, two rounds on route-17's final database,
+the base's best routed database, with the ECO scripts of 6b437fe; sign-off
+run signoff-8):
+
+| round | cells added / resized / moved | setup WNS / TNS at ss, 11.111 ns | hold WNS ss / tt / ff | insertion delay / skew, own check | equivalence |
+|---|---|---|---|---|---|
+| input (route-17) | - | -0.169 / -0.289 ns | +0.307 / +0.116 / +0.051 ns | ss 3.599 / 0.577, tt 1.988 / 0.315, ff 1.277 / 0.192 ns | - |
+| 1 | 4 / 10 / 6 | +0.150 / 0 ns (after its reroute) | +0.307 / +0.116 / +0.050 ns | - | - |
+| 2 | 0 / 0 / 0 (input met, copied) | +0.150 / 0 ns | +0.307 / +0.116 / +0.050 ns | ss 3.601 / 0.589 (insertion delay misses), tt 1.995 / 0.322, ff 1.281 / 0.199 ns | proven (signoff-8) |
 
 | target | limit | result | run |
 |---|---|---|---|
-| rounds | at most 3 | 1 | eco-2 |
-| instances added, resized or moved | at most 1,500 | 86 (37 added, 26 resized, 23 moved) | eco-2 |
-| setup at 11.111 ns, ss, extracted | WNS at least 0 | -1.129 ns on the base (TNS -4.142); -0.202 ns after the repairs, before the reroute (miss) | eco-2 |
-| hold, extracted | WNS at least 0 | ss +0.317, tt +0.121, ff +0.053 ns | eco-2 |
-| router violations | none | 0 | eco-2 |
-| antennas | clean | 0 nets over (check_antennas) | eco-2 |
-| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-2 |
-| insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | ss 3.581 / 0.569 ns (insertion delay misses); tt and ff not run | eco-2 |
-| equivalence with the frozen netlist | proven | not run | - |
-| sign-off run | SIGNOFF PASS | not run | - |
+| rounds | at most 3 | 2 (the second found its input met) | eco-3 |
+| instances added, resized or moved | at most 1,500 | 20 in the rounds' reports; 19 by the sign-off's count (`eco_cells_changed`) | eco-3, signoff-8 |
+| setup after extraction, 11.111 ns | WNS at least 0 in both modes at every corner | func: ss +0.150, tt +4.342, ff +4.577 ns; shift: ss +8.041, tt +9.454, ff +10.036 ns; TNS 0 | signoff-8 |
+| hold after extraction | WNS at least 0 | func and shift: ss +0.306, tt +0.115, ff +0.050 ns | signoff-8 |
+| equivalence with the frozen netlist | proven | 45 of 45 outputs, 4,229 of 4,229 registers, 590 macro inputs (scan_en and test_mode at 0) | signoff-8 |
+| routing, DRC, LVS, antennas | clean | 0 shorts and opens, 0 DRC (236 deck rules), LVS clean, 0 antenna nets | signoff-8 |
+| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-3 |
+| slew | at most 0.75 ns | 225 pins over at ss (worst 1.064 ns), the base's long nets; none at tt or ff (miss) | signoff-8 |
+| power, IR drop at 11.111 ns | 3% per rail | 134.4 mW; VPWR 0.066%, VGND 0.069% | signoff-8 recheck (power, ir) |
+| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; power and ir failed on the workload's period, since fixed (recheck passes); electrical and goals open under pending rows | signoff-8 |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) and record (power figure recorded afterwards) | release-1 |
 
 The runs are recorded in [runs/](runs/index.rst), and the sign-off's
 figures of signoff-7 in `runs/signoff.csv`. Every figure comes from the run
@@ -106,7 +121,7 @@ The PDK is sky130A in `$PDK_ROOT`.
 | `make gds` | the flow from synthesis to GDS: scan, clock tree, global route, detailed route, antenna repair on the routed wires, post-route repair, fill |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty of each corner (one corner a session), netlist, SPEF, SDC of each mode, pin order |
 | `make handoff` | the committed pin order and base timing models in `handoff/`, copied from the views |
-| `make eco` | the 90 MHz revision: the ECO rounds (`ECO_ROUNDS`, default 1) on the base's final database, each to its database and GDS in `build/eco` |
+| `make eco` | the 90 MHz revision: the ECO rounds (`ECO_ROUNDS`, default `1 2`) on the base's final database, each to its database and GDS in `build/eco` |
 | `make eco-views`, `make eco-handoff` | the ECO revision's hand-off views, and its committed timing models |
 | `make eco-frozen`, `make eco-frozen-bad` | own check of flops, SRAMs, supply grid and clock tree of the final ECO database against the base, and the same check on a copy with one flop moved, which must fail |
 | `make clock-check`, `make eco-clock-check`, `make scan-check` | own checks on the final databases: insertion delay and skew at every corner, a shift through every scan chain |
@@ -171,12 +186,19 @@ core of 2,519.9 x 1,574.9 um.
   between vertical channels can cross a macro row only in the central
   channel and the corridors; the best of three floorplans still overflowed
   by 26,122 edges.
-- The ECO revision: eco-2, one round on route-16's final database,
-  changed 86 instances, left 0 router markers and 0 antennas and passed the
-  frozen check, but missed setup at 11.111 ns by about 0.2 ns at ss before
-  its reroute (two flops that the repairs had resized got their own masters
-  back) and the clock check at ss (3.581 ns). It has not run on route-17;
-  equivalence, the ECO sign-off and `signoff run --release` have not run.
+- The ECO revision rests on route-17, which keeps the base's open items:
+  its sign-off (signoff-8) has the same slew misses at ss (225 pins) and
+  the same outline, and its clock check misses insertion delay at ss
+  (3.601 ns); setup, hold and equivalence pass.
+- Two ways to close the clock and the slew after the post-route stage were
+  tried and not kept (route-18): one root buffer for each family of junction
+  buffers made each root net as long as the single one had been (0.39 to
+  0.40 pF each) and raised the insertion delay at ss to 3.713 ns with 0.911
+  ns of skew; lifting the near-miss nets' long met1 and met2 runs to met3
+  and met4 cleared 177 of the 279 slew pins but raised 199 new ones on
+  nets with weak drivers. A third way, stronger drivers for short nets and
+  a repeater half-way along long ones, was still in its reroute when this
+  revision was written.
 - Mutants survive that no test can catch (function-1): the redundant
   `~frame_error` term of the block engine's `frame_clean`, a first-word wait
   cleared by an abort, and the previous width loaded while the engine clock
