@@ -68,7 +68,23 @@ same function in the library, a driver two sizes up; otherwise a buf_8
 repeater on the net's route guide nearest to half-way between the driver
 and its loads, driving all the loads. Hold was repaired after the changes.
 
-The placer moved one of the new cells 261.9 um to a legal site, and the
-reroute of the changed nets left 12,175 router markers after its first
-pass and 525 after its thirteenth, about 5 minutes a pass; the run
-continued after this record was written.
+The stage resized 13 drivers and added 63 repeaters (107 cells added with
+the diodes of its antenna round, 13 resized, 12 moved); the placer moved
+one of the new cells 261.9 um to a legal site. The reroute of the 177
+changed nets took 30 router passes of about 5 minutes, from 12,175 markers
+after the first to 0; one antenna round (20 nets over after the reroute)
+left 0 nets over and 0 markers.
+
+On ``5_6_electrical.odb`` extracted at ss (flow/extract.tcl), the same
+slew session found 40 pins over the limit, against route-17's 279; the
+worst, 0.98 ns, are on the test-enable tree's inputs
+(``test_enable_scan_en_2_*``) and their diodes. Setup at ss at 11.627 ns in
+the func mode read +0.14 ns, against +0.35 ns on route-17 in the same
+session, and hold at ss +0.31 ns. Other corners, the clock check, the final
+stage and a sign-off were not run.
+
+Decision: not kept in this revision, for want of time to rebuild both
+revisions on it and sign them off; it is the lead for the slew misses. The
+40 pins left are near-miss nets that the 5% margin did not reach or that
+the new repeaters drive, and the setup cost of 0.2 ns was not traced to its
+path.

@@ -196,9 +196,12 @@ core of 2,519.9 x 1,574.9 um.
   0.40 pF each) and raised the insertion delay at ss to 3.713 ns with 0.911
   ns of skew; lifting the near-miss nets' long met1 and met2 runs to met3
   and met4 cleared 177 of the 279 slew pins but raised 199 new ones on
-  nets with weak drivers. A third way, stronger drivers for short nets and
-  a repeater half-way along long ones, was still in its reroute when this
-  revision was written.
+  nets with weak drivers. A third way, a driver two sizes stronger for
+  short near-miss nets and a buf_8 repeater half-way along long ones
+  (76 nets), left 40 slew pins at ss against 279 and setup at ss +0.14 ns
+  against +0.35 at 11.627 ns; it is not in the flow, since neither revision
+  could be rebuilt and signed off on it in time, and it is the lead for
+  the slew misses.
 - Mutants survive that no test can catch (function-1): the redundant
   `~frame_error` term of the block engine's `frame_clean`, a first-word wait
   cleared by an abort, and the previous width loaded while the engine clock
