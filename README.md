@@ -168,15 +168,20 @@ core of 2,519.9 x 1,574.9 um.
   met1 and met2 with detours and that carry antenna diodes (in signoff-6,
   net12062: 1,656 um of met1 and met2, 3.2 kOhm and 0.269 pF at ss),
   where the global-route estimate shows no miss. Repeaters every 500 um at
-  global route (grt-1) broke other nets and were not kept; moving long
-  runs to met3 and met4 at global route, as the clock's are, is untried.
+  global route (grt-1) broke other nets and were not kept; lifting the
+  near-miss nets' runs to met3 and met4 after the route helped the long
+  nets and hurt the weak drivers', and a stage of stronger drivers and
+  repeaters left 40 pins (both route-18, below).
 - Clock insertion delay at ss (own check on route-17): 3.599 ns against
   3.5 ns; skew (0.577 ns) passes, and tt and ff pass. The latest sinks'
   paths spend about 0.84 ns in the root buffer (0.415 pF over 20 junction
   buffers, input slew 0.558 ns from the pin's driver) and 0.87 ns in a far
   east junction buffer (0.421 pF). One trunk a junction buffer on the east
-  stretch raised the latest arrival at global route (clock-3); a tree with
-  smaller loads on its upper levels is still to be built.
+  stretch raised the latest arrival at global route (clock-3), and a root
+  buffer for each junction family raised it further (route-18), since the
+  wire from the south edge to the central channel, about 0.4 pF on each
+  net that crosses it, is the load; a tree that crosses it once with less
+  wire is still to be built.
 - Hold at ff is +0.050 ns (signoff-7), at the flow's 0.05 ns margin.
 - The router's markers of the route stage gather at the south-west corner
   of SRAM a (17 of 19 in route-16); the post-route reroute clears them, but
