@@ -178,8 +178,9 @@ clock-check: $(FLOW_DIR)/6_final.odb views-timing
 	        $(OPENROAD) flow/check_clock.tcl \
 	        > $(LOGS)/clock_check_$$corner.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|clock)' $(LOGS)/clock_check_$$corner.log; \
-	    [ $$status -eq 0 ] && grep -q '^CHECK PASS$$' $(LOGS)/clock_check_$$corner.log || exit 1; \
-	done
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS$$' $(LOGS)/clock_check_$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	[ -z "$$failed" ] || { echo "clock check failed at:$$failed"; exit 1; }
 
 # the clock check must fail on a database in which one register has lost its
 # clock; CLOCK_FAULT_DB and CLOCK_FAULT_SPEF name another routed database

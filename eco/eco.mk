@@ -109,8 +109,9 @@ eco-clock-check: eco-views
 	        FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/check_clock.tcl \
 	        > $(ECO_LOGS)/clock_check_$$corner.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|clock)' $(ECO_LOGS)/clock_check_$$corner.log; \
-	    [ $$status -eq 0 ] && grep -q '^CHECK PASS$$' $(ECO_LOGS)/clock_check_$$corner.log || exit 1; \
-	done
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS$$' $(ECO_LOGS)/clock_check_$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	[ -z "$$failed" ] || { echo "clock check failed at:$$failed"; exit 1; }
 
 # flops, macros, supply grid and clock tree of an ECO database against the base
 ECO_CHECK_DB ?= $(ECO_FINAL).odb
