@@ -22,7 +22,7 @@ SETUP = flow/setup.tcl
 SDC = constraints/func.sdc constraints/shift.sdc
 OUTLINE = CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) CORE_UTILIZATION=$(CORE_UTILIZATION)
 
-.PHONY: synth floorplan pdn place scan cts global-route route post-route final gds flow-check ci-flow early picture test model-test cases bench mutants FORCE
+.PHONY: synth floorplan pdn place scan cts global-route route post-route clock-trim final gds flow-check ci-flow early picture test model-test cases bench mutants FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -33,6 +33,7 @@ cts: $(FLOW_DIR)/5_2_cts.odb
 global-route: $(FLOW_DIR)/5_3_global_route.odb
 route: $(FLOW_DIR)/5_4_route.odb
 post-route: $(FLOW_DIR)/5_5_post_route.odb
+clock-trim: $(FLOW_DIR)/5_6_clock_trim.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -67,8 +68,11 @@ $(FLOW_DIR)/route_antennas.hash: $(FLOW_DIR)/5_4_route_first.odb FORCE
 $(FLOW_DIR)/post_route.hash: $(FLOW_DIR)/5_4_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/5_4_route.odb flow/post_route.tcl flow/repair_extracted.tcl flow/route_common.tcl flow/clock_rebalance.tcl flow/clock_common.tcl flow/clock_guides.tcl flow/pin_patch.tcl flow/extract.tcl $(SETUP) $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
 
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_5_post_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/5_5_post_route.odb flow/finish.tcl $(SETUP) THREADS=$(THREADS)
+$(FLOW_DIR)/clock_trim.hash: $(FLOW_DIR)/5_5_post_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_5_post_route.odb flow/clock_trim.tcl flow/clock_reparent.tcl flow/clock_rebalance.tcl flow/clock_common.tcl flow/route_common.tcl flow/clock_guides.tcl flow/pin_patch.tcl flow/extract.tcl $(SETUP) $(SDC) ROUTE_THREADS=$(ROUTE_THREADS)
+
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_6_clock_trim.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/5_6_clock_trim.odb flow/finish.tcl $(SETUP) THREADS=$(THREADS)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 	@mkdir -p $(LOGS)
@@ -120,6 +124,17 @@ $(FLOW_DIR)/5_5_post_route.odb: $(FLOW_DIR)/post_route.hash
 	done
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/post_route.tcl > $(LOGS)/5_5_post_route.log 2>&1 || (tail -20 $(LOGS)/5_5_post_route.log; exit 1)
 	@cat $(FLOW_DIR)/reports/post_route.txt
+
+# pix_clk insertion delay on parasitics extracted at every corner
+$(FLOW_DIR)/5_6_clock_trim.odb: $(FLOW_DIR)/clock_trim.hash
+	@mkdir -p $(FLOW_DIR)/clock_trim
+	for corner in $(CORNERS); do \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$(FLOW_DIR)/5_5_post_route.odb EXTRACT_SPEF=$(FLOW_DIR)/clock_trim/$$corner.spef \
+	        $(OPENROAD) flow/extract.tcl > $(LOGS)/5_6_extract_$$corner.log 2>&1 || \
+	        { tail -20 $(LOGS)/5_6_extract_$$corner.log; exit 1; }; \
+	done
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/clock_trim.tcl > $(LOGS)/5_6_clock_trim.log 2>&1 || (tail -20 $(LOGS)/5_6_clock_trim.log; exit 1)
+	@cat $(FLOW_DIR)/reports/clock_trim.txt
 
 # the DEF is written beside the database and the netlist
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.hash

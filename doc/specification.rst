@@ -664,6 +664,16 @@ nets of the two columns beside it turn into the central channel there and
 leave global route no room for the junction nets. A leaf drives at most 8
 sinks so that the clock slew at the typical corner stays within 150 ps.
 
+After the route the tree is balanced again on the extracted wires at the slow
+corner, since the routed junction and trunk nets differ from their estimates
+branch by branch. A branch without delay buffers whose latest sink exceeds
+3.4 ns of insertion delay is moved to another trunk buffer within 300 um
+whose output is earlier, and the delay buffers of the latest branches are
+then removed one at a time, as long as the spread of the sink arrivals stays
+within 0.5 ns or does not grow. The 0.1 ns below the limit is kept for the
+ECO's clock buffer resizing and the difference to the sign-off's
+extraction.
+
 The design is signed off as one flat level, so the sign-off's timing is its
 flat timing.
 

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_stage $flow_dir/5_5_post_route.odb
+read_stage $flow_dir/5_6_clock_trim.odb
 puts "threads $threads"
 
 # fill

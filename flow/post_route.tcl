@@ -48,14 +48,6 @@ proc slack_line {label} {
     return "$label setup_wns_ns [format %.3f [worst $slow_corner max]] hold_wns_ns [format %.3f $hold]"
 }
 
-# places and masters before the repair
-proc snapshot {} {
-    set places [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $places
-}
 set before_places [snapshot]
 set before_nets [dict create]
 foreach net [$block getNets] { dict set before_nets [$net getName] 1 }
@@ -82,74 +74,6 @@ set antennas_before [ant::antenna_violation_count]
 source flow/repair_extracted.tcl
 set repair_lines [repair_on_extraction $flow_dir/post_route $pix_clk_target 0.0 5]
 
-# cells other than diodes within one site of a tie cell in its row
-proc tie_neighbours {} {
-    set block [ord::get_db_block]
-    set site [[lindex [$block getRows] 0] getSite]
-    set reach [$site getWidth]
-    set rows [dict create]
-    set ties {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] || [string match *fill* $master] || [string match *tapvpwrvgnd* $master]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $master [$inst getName]]
-        if {$master eq $::tie_master} { lappend ties $inst }
-    }
-    set found {}
-    foreach tie $ties {
-        set box [$tie getBBox]
-        foreach cell [dict get $rows [$box yMin]] {
-            lassign $cell x0 x1 master name
-            if {$name eq [$tie getName] || $master eq $::diode_master} continue
-            if {$x1 > [$box xMin] - $reach && $x0 < [$box xMax] + $reach} { lappend found "$name beside [$tie getName]" }
-        }
-    }
-    if {[llength $found]} { error "cells within one site of a tie cell: [join $found {, }]" }
-    puts "tie_cells [llength $ties], no neighbour within one site but diodes"
-}
-
-# legalization with the unchanged cells held in place
-# returns the nets of every added, resized or moved cell and every new net
-proc legalize_changes {before_places before_nets} {
-    set block [ord::get_db_block]
-    set held {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_places $name] && [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    set_padding
-    detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    # the route stage's diodes stand where its antenna repair put them,
-    # beside cells and without the padding of one site, so the placement
-    # check runs without padding. The tie cells' padding keeps their
-    # nitride poly cut layer apart from that of their neighbours (the
-    # kit's npc.2); a diode has none of that layer, so only a neighbour
-    # other than a diode within one site of a tie cell stops the stage.
-    set_placement_padding -global -left 0 -right 0
-    set_placement_padding -masters $::tie_master -left 0 -right 0
-    check_placement -verbose
-    tie_neighbours
-
-    set changed_nets [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_places $name] && [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
-        }
-    }
-    foreach net [$block getNets] {
-        if {![dict exists $before_nets [$net getName]] && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
-    }
-    return [dict values $changed_nets]
-}
 set changed_nets [legalize_changes $before_places $before_nets]
 # the clock nets that took the loads of a removed delay buffer
 foreach name $rebalance_nets {
@@ -182,13 +106,7 @@ set antennas_rerouted [ant::antenna_violation_count]
 # diodes beside the gates of the nets over the ratio, then the router
 # connects them. Two rounds at most: each reroutes from the router's first
 # pass, and one round left two nets about 1% over the ratio.
-set antenna_rounds 0
-while {[ant::antenna_violation_count] > 0 && $antenna_rounds < 2} {
-    incr antenna_rounds
-    repair_antennas $diode_master -iterations 1 -ratio_margin 10 -diode_only
-    route_changed $report_dir/post_route_drc.rpt $post_route_iterations
-    check_antennas -report_file $report_dir/post_route_antennas_$antenna_rounds.txt
-}
+set antenna_rounds [repair_routed_antennas post_route $post_route_iterations]
 check_antennas -report_file $report_dir/post_route_antennas.txt
 
 # patches at the SRAM pins
@@ -196,19 +114,7 @@ source flow/pin_patch.tcl
 set patches [patch_sram_pins]
 
 # changed cells
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_places $name]} {
-        incr added
-        continue
-    }
-    lassign [dict get $before_places $name] location master
-    if {$master ne [[$inst getMaster] getName]} { incr resized }
-    if {$location ne [$inst getLocation]} { incr moved }
-}
+lassign [change_counts $before_places] added resized moved
 
 # counts
 set violations 0

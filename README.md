@@ -118,7 +118,7 @@ The PDK is sky130A in `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `make ci-flow` | the flow through placement, the floorplan check and `signoff run --early` for both revisions |
 | `make picture` | the layout picture of the placed database |
-| `make gds` | the flow from synthesis to GDS: scan, clock tree, global route, detailed route, antenna repair on the routed wires, post-route repair, fill |
+| `make gds` | the flow from synthesis to GDS: scan, clock tree, global route, detailed route, antenna repair on the routed wires, post-route repair, clock rebalance on the extracted wires, fill |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty of each corner (one corner a session), netlist, SPEF, SDC of each mode, pin order |
 | `make handoff` | the committed pin order and base timing models in `handoff/`, copied from the views |
 | `make eco` | the 90 MHz revision: the ECO rounds (`ECO_ROUNDS`, default `1 2`) on the base's final database, each to its database and GDS in `build/eco` |
@@ -130,7 +130,7 @@ The PDK is sky130A in `$PDK_ROOT`.
 | `make signoff` | both revisions to GDS and views, both sign-off runs and every own check (hours) |
 
 `PYRAMID_LEVELS` (2 or 3, default 3), `THREADS` (default 4) and
-`ROUTE_THREADS` (detailed routing, the post-route stage and the ECO rounds,
+`ROUTE_THREADS` (detailed routing, the stages after it and the ECO rounds,
 default 8) are make variables. Stages rerun when the content of their inputs
 changes; keep the thread counts fixed, since a stage repeats exactly only at
 the same count.
@@ -145,7 +145,7 @@ the same count.
 | `tb/` | self-checking testbench and the SRAM simulation model |
 | `tests/` | test-case generator (`tests/cases`), model tests, bad inputs of the own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Tcl flow: setup, synthesis, floorplan, power grid, placement, clock tree, routing, post-route repair, checks |
+| `flow/` | Tcl flow: setup, synthesis, floorplan, power grid, placement, clock tree, routing, post-route repair, clock rebalance, checks |
 | `eco/` | the ECO revision's rounds and make rules |
 | `scripts/` | the project's own checks and the pin-order writer |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
