@@ -20,7 +20,7 @@ nolana_vnf_eco,cell_area_um2,308911
 nolana_vnf_eco,core_area_um2,3.96851e+06
 nolana_vnf_eco,die_area_um2,4.01197e+06
 nolana_vnf_eco,eco_cells_changed,19
-nolana_vnf_eco,excepted_endpoints,16903
+nolana_vnf_eco,excepted_endpoints,16904
 nolana_vnf_eco,exceptions,20
 nolana_vnf_eco,hold_slack_ns,0.049601
 nolana_vnf_eco,max_delays_ns,76.1

@@ -13,9 +13,9 @@ The block is one flat hard macro, `nolana_vnf`, in sky130hd with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` SRAMs, timed at 86 MHz for the base
 revision and 90 MHz for the later ECO revision.
 
-![final layout, registers coloured by unit](runs/route-17.png)
+![final layout, registers coloured by unit](runs/route-19.png)
 
-The picture is the final database of run route-17: SRAMs in grey, the pixel
+The picture is the final database of run route-19: SRAMs in grey, the pixel
 pipeline in the central channel, the north vertical channels kept free for
 the SRAM pins and the register port, registers coloured by unit (pyramid
 blue, upsampler teal, block units orange, decimator yellow, video input
@@ -27,18 +27,17 @@ Neither revision is signed off, and release 1.0 is not made: `signoff run
 --release` (release-1, commit 1b7b94a) ends in SIGNOFF FAIL on both, with
 29 checks passed each.
 
-- Base, 86 MHz: route-17 (flow of c11b9b7), sign-off run signoff-7. Setup,
-  hold, routing, DRC, LVS, antennas, equivalence, power and IR pass. Open
-  under pending rows: slew (279 pins at ss, none at tt or ff) and the
-  die-area goal. The own clock check misses insertion delay at ss (3.599
-  ns against 3.5); skew passes at every corner.
-- ECO revision, 90 MHz: eco-3, two rounds on route-17 (ECO scripts of
-  6b437fe), sign-off run signoff-8. Setup at 11.111 ns, hold, equivalence
-  with the frozen netlist, the frozen check, routing, DRC, LVS and antennas
-  pass with 20 changed instances. It keeps the base's open items: slew
-  (225 pins at ss), the die-area goal and insertion delay at ss (3.601 ns).
-  Its release run also failed its record check, since the power figure was
-  recorded only afterwards (see release-1).
+- Base, 86 MHz: route-19 (flow of 39c1265: route-17's post-route database
+  through the clock trim stage), sign-off run signoff-9. Setup, hold,
+  routing, DRC, LVS, antennas, equivalence, power and IR pass, and so do
+  the own checks (clock insertion delay and skew at every corner, scan
+  shift, four-state reset, latency, utilization). Open under pending rows:
+  slew (279 pins at ss, none at tt or ff) and the die-area goal.
+- ECO revision, 90 MHz: eco-4, two rounds on route-19 (ECO scripts of
+  6b437fe), sign-off run signoff-10. Setup at 11.111 ns, hold, equivalence
+  with the frozen netlist, the frozen check, the clock check, routing, DRC,
+  LVS and antennas pass with 21 changed instances. It keeps the base's open
+  items: slew (224 pins at ss) and the die-area goal.
 
 Since signoff-6 the post-route stage and the ECO round judge their repairs
 on the extraction, read again after each pass, in place of the resizer's
@@ -49,8 +48,8 @@ Base revision, 86 MHz:
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | signoff-7 |
-| input-to-output latency | at most 17,260 cycles | 5,758 cycles | signoff-7 |
+| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | signoff-9 |
+| input-to-output latency | at most 17,260 cycles | 5,758 cycles | signoff-9 |
 | placed instances | 29,290 planned (measured, route-5) | 29,375 after placement with `PYRAMID_LEVELS = 3` | route-16 |
 | die area (goal) | at most 3,630,000 um2 | 4,012,100 um2; three floorplans of the 44% outline overflow global route, the best by 26,122 edges (miss) | outline-1 to outline-3 |
 | starting utilization outside macros and halos | 44% | 28.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-16 |
@@ -58,49 +57,52 @@ Base revision, 86 MHz:
 | coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | signoff-6 |
 | global route overflow | none | 0 | route-16 |
 | setup after global route, 10.56 ns (DR7) | WNS at least 0 | -1.318 ns at ss (-0.251 at 11.627 ns), left to the post-route repair (-0.224 at 10.56 ns after it, on the extraction) | route-16, route-17 (same global route) |
-| detailed route | no violation | 19 router markers after the route and antenna stages, 1 after the post-route stage; 0 in sign-off | route-17, signoff-7 |
-| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: antenna, slack (pending rows with nothing under them, removed); open: electrical, goals | signoff-7 |
-| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.347, tt +4.344, ff +4.578 ns; shift: ss +8.040, tt +9.454, ff +10.036 ns; TNS 0 | signoff-7 |
-| hold after extraction | WNS at least 0 | func and shift: ss +0.306, tt +0.115, ff +0.050 ns; TNS 0 | signoff-7 |
+| detailed route | no violation | 19 router markers after the route and antenna stages, 1 after the post-route stage, 0 after the clock trim stage; 0 in sign-off | route-17, route-19, signoff-9 |
+| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: rebuilt (the committed timing models were route-17's; copied again, recheck passes); open: electrical, goals | signoff-9 |
+| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.502, tt +4.344, ff +4.578 ns; shift: ss +8.040, tt +9.454, ff +10.036 ns; TNS 0 | signoff-9 |
+| hold after extraction | WNS at least 0 | func and shift: ss +0.371, tt +0.124, ff +0.046 ns; TNS 0 | signoff-9 |
 | release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) | release-1 |
-| DRC | clean | 0 | signoff-7 |
-| LVS | clean | clean | signoff-7 |
-| antennas | clean | 0 nets over the ratio | signoff-7 |
-| slew | at most 0.75 ns | 279 pins over at ss (worst 1.063 ns), none at tt or ff; no capacitance miss (miss) | signoff-7 |
-| clock slew at tt | at most 150 ps | 143.1 ps | signoff-7 |
-| pix_clk port skew | at most 0.5 ns | ss 0.240, tt 0.109, ff 0.068 ns | signoff-7 |
-| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.599 / 0.577 (insertion delay misses), tt 1.988 / 0.315, ff 1.277 / 0.192 ns | route-17 (flow/check_clock.tcl on the views' SPEF) |
-| static IR drop | 3% per rail | VPWR 0.064%, VGND 0.066% with ideal supplies on the met5 pins | signoff-7 |
-| scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-17 |
-| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-16 (RTL), route-17 (netlist) |
+| DRC | clean | 0 | signoff-9 |
+| LVS | clean | clean | signoff-9 |
+| antennas | clean | 0 nets over the ratio | signoff-9 |
+| slew | at most 0.75 ns | 279 pins over at ss (worst 1.063 ns), none at tt or ff; no capacitance miss (miss) | signoff-9 |
+| clock slew at tt | at most 150 ps | 143.1 ps | signoff-9 |
+| pix_clk port skew | at most 0.5 ns | ss 0.212, tt 0.089, ff 0.057 ns | signoff-9 |
+| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.444 / 0.506, tt 1.887 / 0.263, ff 1.215 / 0.168 ns (route-17: ss 3.599, a miss) | route-19 (`make clock-check` on the views' SPEF) |
+| static IR drop | 3% per rail | VPWR 0.063%, VGND 0.066% with ideal supplies on the met5 pins | signoff-9 |
+| scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-19 |
+| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-19 |
 
-ECO revision, 90 MHz (run eco-3, two rounds on route-17's final database,
+ECO revision, 90 MHz (run eco-4, two rounds on route-19's final database,
 the base's best routed database, with the ECO scripts of 6b437fe; sign-off
-run signoff-8):
+run signoff-10):
 
 | round | cells added / resized / moved | setup WNS / TNS at ss, 11.111 ns | hold WNS ss / tt / ff | insertion delay / skew, own check | equivalence |
 |---|---|---|---|---|---|
-| input (route-17) | - | -0.169 / -0.289 ns | +0.307 / +0.116 / +0.051 ns | ss 3.599 / 0.577, tt 1.988 / 0.315, ff 1.277 / 0.192 ns | - |
-| 1 | 4 / 10 / 6 | +0.150 / 0 ns (after its reroute) | +0.307 / +0.116 / +0.050 ns | - | - |
-| 2 | 0 / 0 / 0 (input met, copied) | +0.150 / 0 ns | +0.307 / +0.116 / +0.050 ns | ss 3.601 / 0.589 (insertion delay misses), tt 1.995 / 0.322, ff 1.281 / 0.199 ns | proven (signoff-8) |
+| input (route-19) | - | -0.014 / -0.028 ns | +0.375 / +0.124 / +0.047 ns | ss 3.444 / 0.506, tt 1.887 / 0.263, ff 1.215 / 0.168 ns | - |
+| 1 | 7 / 9 / 5 | +0.131 / 0 ns (after its reroute) | +0.375 / +0.136 / +0.059 ns | - | - |
+| 2 | 0 / 0 / 0 (input met, copied) | +0.131 / 0 ns | +0.375 / +0.136 / +0.059 ns | ss 3.444 / 0.506, tt 1.887 / 0.263, ff 1.215 / 0.168 ns | proven (signoff-10) |
 
 | target | limit | result | run |
 |---|---|---|---|
-| rounds | at most 3 | 2 (the second found its input met) | eco-3 |
-| instances added, resized or moved | at most 1,500 | 20 in the rounds' reports; 19 by the sign-off's count (`eco_cells_changed`) | eco-3, signoff-8 |
-| setup after extraction, 11.111 ns | WNS at least 0 in both modes at every corner | func: ss +0.150, tt +4.342, ff +4.577 ns; shift: ss +8.041, tt +9.454, ff +10.036 ns; TNS 0 | signoff-8 |
-| hold after extraction | WNS at least 0 | func and shift: ss +0.306, tt +0.115, ff +0.050 ns | signoff-8 |
-| equivalence with the frozen netlist | proven | 45 of 45 outputs, 4,229 of 4,229 registers, 590 macro inputs (scan_en and test_mode at 0) | signoff-8 |
-| routing, DRC, LVS, antennas | clean | 0 shorts and opens, 0 DRC (236 deck rules), LVS clean, 0 antenna nets | signoff-8 |
-| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-3 |
-| slew | at most 0.75 ns | 225 pins over at ss (worst 1.064 ns), the base's long nets; none at tt or ff (miss) | signoff-8 |
-| power, IR drop at 11.111 ns | 3% per rail | 134.4 mW; VPWR 0.066%, VGND 0.069% | signoff-8 recheck (power, ir) |
-| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; power and ir failed on the workload's period, since fixed (recheck passes); electrical and goals open under pending rows | signoff-8 |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) and record (power figure recorded afterwards) | release-1 |
+| rounds | at most 3 | 2 (the second found its input met) | eco-4 |
+| instances added, resized or moved | at most 1,500 | 21 in the rounds' reports; 19 by the sign-off's count (`eco_cells_changed`) | eco-4, signoff-10 |
+| setup after extraction, 11.111 ns | WNS at least 0 in both modes at every corner | func: ss +0.130, tt +4.342, ff +4.577 ns; shift: ss +8.040, tt +9.454, ff +10.035 ns; TNS 0 | signoff-10 |
+| hold after extraction | WNS at least 0 | func and shift: ss +0.371, tt +0.135, ff +0.058 ns | signoff-10 |
+| equivalence with the frozen netlist | proven | 45 of 45 outputs, 4,229 of 4,229 registers, 590 macro inputs (scan_en and test_mode at 0) | signoff-10 |
+| routing, DRC, LVS, antennas | clean | 0 shorts and opens, 0 DRC (236 deck rules), LVS clean, 0 antenna nets | signoff-10 |
+| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-4 |
+| pix_clk insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | ss 3.444 / 0.506, tt 1.887 / 0.263, ff 1.215 / 0.168 ns | eco-4 (`make eco-clock-check`) |
+| slew | at most 0.75 ns | 224 pins over at ss (worst 1.204 ns), the base's long nets; none at tt or ff (miss) | signoff-10 |
+| power, IR drop at 11.111 ns | 3% per rail | 134.2 mW; VPWR 0.066%, VGND 0.069% | signoff-10 |
+| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; rebuilt (timing models copied again, recheck passes) and record (`excepted_endpoints` 16,904 against 16,903, since recorded) failed; electrical and goals open under pending rows | signoff-10 |
+| release bars (`--release`) | SIGNOFF PASS | RELEASE_ECO | release-2 |
 
-The runs are recorded in [runs/](runs/index.rst), and the sign-off's
-figures of signoff-7 in `runs/signoff.csv`. Every figure comes from the run
-named beside it.
+The runs are recorded in [runs/](runs/index.rst). The figures that the
+sign-off's record check compares are in `runs/signoff.csv`: the base's from
+signoff-7, the ECO revision's from signoff-8 and its recheck, with
+`excepted_endpoints` from signoff-10. signoff-9 reads the base's within
+the check's tolerance. Every figure comes from the run named beside it.
 
 ## Using it
 
@@ -163,26 +165,23 @@ core of 2,519.9 x 1,574.9 um.
 
 ## Open items
 
-- Slew (signoff-7): 279 pins over 0.75 ns at ss, none at tt or ff, the
-  worst 1.063 ns. They lie on long nets that the detailed router laid on
-  met1 and met2 with detours and that carry antenna diodes (in signoff-6,
-  net12062: 1,656 um of met1 and met2, 3.2 kOhm and 0.269 pF at ss),
-  where the global-route estimate shows no miss. Repeaters every 500 um at
-  global route (grt-1) broke other nets and were not kept; lifting the
-  near-miss nets' runs to met3 and met4 after the route helped the long
-  nets and hurt the weak drivers', and a stage of stronger drivers and
-  repeaters left 40 pins (both route-18, below).
-- Clock insertion delay at ss (own check on route-17): 3.599 ns against
-  3.5 ns; skew (0.577 ns) passes, and tt and ff pass. The latest sinks'
-  paths spend about 0.84 ns in the root buffer (0.415 pF over 20 junction
-  buffers, input slew 0.558 ns from the pin's driver) and 0.87 ns in a far
-  east junction buffer (0.421 pF). One trunk a junction buffer on the east
-  stretch raised the latest arrival at global route (clock-3), and a root
-  buffer for each junction family raised it further (route-18), since the
-  wire from the south edge to the central channel, about 0.4 pF on each
-  net that crosses it, is the load; a tree that crosses it once with less
-  wire is still to be built.
-- Hold at ff is +0.050 ns (signoff-7), at the flow's 0.05 ns margin.
+- Slew (signoff-9): 279 pins over 0.75 ns at ss, none at tt or ff, the
+  worst 1.063 ns (224 in the ECO revision, signoff-10). They lie on long
+  nets that the detailed router laid on met1 and met2 with detours and
+  that carry antenna diodes (in signoff-6, net12062: 1,656 um of met1 and
+  met2, 3.2 kOhm and 0.269 pF at ss), where the global-route estimate
+  shows no miss. Repeaters every 500 um at global route (grt-1) broke other
+  nets and were not kept. After the post-route stage, lifting the near-miss
+  nets' runs to met3 and met4 helped the long nets and hurt the weak
+  drivers' (route-18); stronger drivers and one repeater a net left 40 pins
+  and 0.2 ns less setup at ss (route-18); grouped repeaters on twice as
+  many nets left 81 pins, 7 router markers and a setup miss of 0.256 ns at
+  ss (route-20). None of them is in the flow.
+- Hold at ff is +0.046 ns (signoff-9), below the 0.05 ns margin that the
+  flow repairs to.
+- The clock insertion delay at ss has 0.056 ns left to the 3.5 ns limit
+  (route-19). The branch that sets it, ``clock_pix_branch_buffer_75``, has
+  no delay buffer and no earlier trunk buffer within 300 um.
 - The router's markers of the route stage gather at the south-west corner
   of SRAM a (17 of 19 in route-16); the post-route reroute clears them, but
   the spot is the same run after run.
@@ -191,22 +190,7 @@ core of 2,519.9 x 1,574.9 um.
   between vertical channels can cross a macro row only in the central
   channel and the corridors; the best of three floorplans still overflowed
   by 26,122 edges.
-- The ECO revision rests on route-17, which keeps the base's open items:
-  its sign-off (signoff-8) has the same slew misses at ss (225 pins) and
-  the same outline, and its clock check misses insertion delay at ss
-  (3.601 ns); setup, hold and equivalence pass.
-- Two ways to close the clock and the slew after the post-route stage were
-  tried and not kept (route-18): one root buffer for each family of junction
-  buffers made each root net as long as the single one had been (0.39 to
-  0.40 pF each) and raised the insertion delay at ss to 3.713 ns with 0.911
-  ns of skew; lifting the near-miss nets' long met1 and met2 runs to met3
-  and met4 cleared 177 of the 279 slew pins but raised 199 new ones on
-  nets with weak drivers. A third way, a driver two sizes stronger for
-  short near-miss nets and a buf_8 repeater half-way along long ones
-  (76 nets), left 40 slew pins at ss against 279 and setup at ss +0.14 ns
-  against +0.35 at 11.627 ns; it is not in the flow, since neither revision
-  could be rebuilt and signed off on it in time, and it is the lead for
-  the slew misses.
+- The ECO revision rests on route-19, which keeps the base's open items.
 - Mutants survive that no test can catch (function-1): the redundant
   `~frame_error` term of the block engine's `frame_clean`, a first-word wait
   cleared by an abort, and the previous width loaded while the engine clock
