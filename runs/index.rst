@@ -66,6 +66,7 @@ signoff-9      39c1265   sign-off             +0.502 at 11.627 ns  0      +0.046
 route-20       39c1265+  probe stage (stop)   -0.256 at 11.627 ns  -      -       -         7      -
 eco-4          8a6d548   ECO rounds 1 and 2   +0.131 at 11.111 ns  0      +0.059  -         0      -
 signoff-10     8a6d548   ECO sign-off         +0.130 at 11.111 ns  0      +0.058  -         0      308,812 um2
+release-2      6baaa27   release bars         +0.502 / +0.130      0      +0.046  -         0      -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -91,7 +92,7 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `eco-2 <eco-2.rst>`_, `eco-3 <eco-3.rst>`_, `signoff-8 <signoff-8.rst>`_,
 `route-18 <route-18.rst>`_, `release-1 <release-1.rst>`_, `route-19 <route-19.rst>`_,
 `signoff-9 <signoff-9.rst>`_, `route-20 <route-20.rst>`_, `eco-4 <eco-4.rst>`_,
-`signoff-10 <signoff-10.rst>`_.
+`signoff-10 <signoff-10.rst>`_, `release-2 <release-2.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on

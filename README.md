@@ -24,8 +24,9 @@ green, register side red).
 ## Targets and results
 
 Neither revision is signed off, and release 1.0 is not made: `signoff run
---release` (release-1, commit 1b7b94a) ends in SIGNOFF FAIL on both, with
-29 checks passed each.
+--release` (release-2, commit 6baaa27) ends in SIGNOFF FAIL on both, with
+29 checks passed on the base and 30 on the ECO revision; each fails only
+its slew check and the die-area goal.
 
 - Base, 86 MHz: route-19 (flow of 39c1265: route-17's post-route database
   through the clock trim stage), sign-off run signoff-9. Setup, hold,
@@ -61,7 +62,7 @@ Base revision, 86 MHz:
 | sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: rebuilt (the committed timing models were route-17's; copied again, recheck passes); open: electrical, goals | signoff-9 |
 | setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.502, tt +4.344, ff +4.578 ns; shift: ss +8.040, tt +9.454, ff +10.036 ns; TNS 0 | signoff-9 |
 | hold after extraction | WNS at least 0 | func and shift: ss +0.371, tt +0.124, ff +0.046 ns; TNS 0 | signoff-9 |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) | release-1 |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) | release-2 |
 | DRC | clean | 0 | signoff-9 |
 | LVS | clean | clean | signoff-9 |
 | antennas | clean | 0 nets over the ratio | signoff-9 |
@@ -96,7 +97,7 @@ run signoff-10):
 | slew | at most 0.75 ns | 224 pins over at ss (worst 1.204 ns), the base's long nets; none at tt or ff (miss) | signoff-10 |
 | power, IR drop at 11.111 ns | 3% per rail | 134.2 mW; VPWR 0.066%, VGND 0.069% | signoff-10 |
 | sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; rebuilt (timing models copied again, recheck passes) and record (`excepted_endpoints` 16,904 against 16,903, since recorded) failed; electrical and goals open under pending rows | signoff-10 |
-| release bars (`--release`) | SIGNOFF PASS | RELEASE_ECO | release-2 |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 30 checks passed; failed electrical and goals (open under pending rows) | release-2 |
 
 The runs are recorded in [runs/](runs/index.rst). The figures that the
 sign-off's record check compares are in `runs/signoff.csv`: the base's from
