@@ -621,8 +621,13 @@ global route's estimate stays below it.
 After the clock is balanced on the extracted wires, every net whose
 extracted slew comes within 5% of the limit at some corner is routed again
 with its met1 and met2 runs on met3 and met4. A driver whose own output
-slew is above 0.57 ns also gets a stronger size of its function, or a
-buffer beside it where the library has no stronger size.
+slew is above 0.57 ns also gets a stronger size of its function while the
+slew at each of its inputs is below half the limit, since a larger input
+loads the net in front of it. Otherwise, or where the library has no
+stronger size, it gets a buffer beside it. The runs are moved again after
+each antenna repair, whose global route lays new guides, and the nets that
+the router's markers name are routed again. The rounds of the 90 MHz
+revision move the runs of the nets that they reroute in the same way.
 
 Clocking
 ~~~~~~~~

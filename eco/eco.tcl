@@ -291,6 +291,28 @@ proc eco_patch_sram_pins {nets} {
     return $count
 }
 
+# guide runs of the rerouted nets on met3 and met4
+# A net that a round reroutes gets new guides from the global router, which
+# lays long runs on met1 and met2 in the central channel and the corridors,
+# as in the base. lift_clock_guides (flow/clock_guides.tcl) moves the runs
+# of every net that clock_net_above_leaves accepts; here it accepts the
+# nets that the round has rerouted as well as the clock's, as in the base's
+# slew stage. The counts of runs moved and of their microns add up over the
+# round.
+set eco_lift_nets [dict create]
+set eco_runs_lifted 0
+set eco_um_lifted 0
+rename clock_net_above_leaves clock_net_only_above_leaves
+proc clock_net_above_leaves {net} {
+    return [expr {[clock_net_only_above_leaves $net] || [dict exists $::eco_lift_nets [$net getName]]}]
+}
+proc eco_lift {nets} {
+    foreach name $nets { dict set ::eco_lift_nets $name 1 }
+    lassign [lift_clock_guides] runs um
+    incr ::eco_runs_lifted $runs
+    incr ::eco_um_lifted $um
+}
+
 # start of a round: slack on the input and the places before
 proc eco_begin {round} {
     global report_dir eco_period eco_input eco_before eco_before_pins eco_report eco_label
@@ -340,7 +362,7 @@ proc eco_finish {} {
     # reroute
     set rerouted [eco_destroy_wires $eco_before_pins [eco_net_pins $after] [eco_access_nets]]
     global_route -end_incremental -congestion_report_file $report_dir/${eco_label}_congestion.rpt
-    lift_clock_guides
+    eco_lift $rerouted
     eco_route $eco_label
     set last_route $eco_label
 
@@ -359,7 +381,7 @@ proc eco_finish {} {
         check_placement -verbose
         set nets [eco_destroy_wires $pins [eco_net_pins [eco_places]]]
         global_route -end_incremental
-        lift_clock_guides
+        eco_lift $nets
         set last_route ${eco_label}_antenna$pass
         lappend rerouted {*}$nets
         eco_route $last_route
@@ -377,6 +399,7 @@ proc eco_finish {} {
         puts $eco_report "cells_$kind [llength [dict get $changes $kind]]"
     }
     puts $eco_report "nets_rerouted [llength [lsort -unique $rerouted]]"
+    puts $eco_report "guide_runs_lifted $::eco_runs_lifted um $::eco_um_lifted"
     puts $eco_report "nets_without_access [llength [eco_access_nets]]"
     puts $eco_report "router_violations [eco_router_violations $last_route]"
     puts $eco_report "antenna_violations [ant::antenna_violation_count]"

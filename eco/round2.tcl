@@ -49,7 +49,7 @@ if {![eco_met]} {
     puts $eco_report "marker_nets [llength $marker_nets] [join $marker_nets { }]"
     set rerouted [eco_destroy_wires $eco_before_pins $eco_before_pins $marker_nets]
     global_route -end_incremental -congestion_report_file $report_dir/${eco_label}_congestion.rpt
-    lift_clock_guides
+    eco_lift $rerouted
     eco_route $eco_label
     set over [eco_antenna_nets ${eco_label}_1]
     set ours [lmap net $over {expr {$net in $rerouted ? $net : [continue]}}]
@@ -66,6 +66,7 @@ if {![eco_met]} {
         puts $eco_report "cells_$kind [llength [dict get $changes $kind]]"
     }
     puts $eco_report "nets_rerouted [llength $rerouted]"
+    puts $eco_report "guide_runs_lifted $::eco_runs_lifted um $::eco_um_lifted"
     puts $eco_report "router_violations [eco_router_violations $eco_label]"
     puts $eco_report "antenna_violations [ant::antenna_violation_count]"
     puts $eco_report "sram_pin_patches $patches"
