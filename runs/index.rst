@@ -74,6 +74,13 @@ route-22       7909c4a+  probe stage (stop)   -                    -      +0.059
 eco-5          8309c8a   ECO rounds 1 and 2   +0.090 at 11.111 ns  0      +0.060  -         0      -
 signoff-13     8309c8a   ECO sign-off         +0.107 at 11.111 ns  0      +0.060  -         0      309,596 um2
 release-3      8309c8a   release bars         +0.603 / +0.107      0      +0.059  -         0      -
+route-23       571dc81   GDS and views        -                    -      +0.059  -         1      296,444 um2
+signoff-14     571dc81   sign-off (record)    +0.600 at 11.627 ns  0      +0.057  -         0      309,589 um2
+signoff-15     571dc81   sign-off             +0.600 at 11.627 ns  0      +0.057  -         0      309,589 um2
+eco-6          571dc81   ECO rounds 1 and 2   +0.088 at 11.111 ns  0      +0.058  -         0      -
+signoff-16     571dc81   ECO sign-off (rec.)  +0.139 at 11.111 ns  0      +0.057  -         0      309,617 um2
+signoff-17     571dc81   ECO sign-off         +0.139 at 11.111 ns  0      +0.057  -         0      309,617 um2
+release-4      c61a577   release bars         +0.600 / +0.139      0      +0.057  -         0      -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -102,7 +109,9 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `signoff-10 <signoff-10.rst>`_, `release-2 <release-2.rst>`_,
 `route-21 <route-21.rst>`_, `signoff-11 <signoff-11.rst>`_, `signoff-12 <signoff-12.rst>`_,
 `route-22 <route-22.rst>`_, `eco-5 <eco-5.rst>`_, `signoff-13 <signoff-13.rst>`_,
-`release-3 <release-3.rst>`_.
+`release-3 <release-3.rst>`_, `route-23 <route-23.rst>`_,
+`signoff-14 and signoff-15 <signoff-14.rst>`_, `eco-6 <eco-6.rst>`_,
+`signoff-16 and signoff-17 <signoff-16.rst>`_, `release-4 <release-4.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -222,3 +231,14 @@ round. eco-5's WNS, TNS and hold are those of round 1's input, route-21's
 final database extracted; its hold is the worst at any corner (ff).
 signoff-13 is the full sign-off run of the ECO revision on eco-5's final
 database, with ``--record``; its hold is the worst at any corner (ff).
+
+route-23 ran the slew stage of 571dc81 by make on a copy of route-19's
+folder (``build/flow29``); its final database was written in a second copy
+(``build/flow30``) from route-22's round-1 database, and the two are
+compared in its record. Its hold is the stage's estimate after its repair
+at ff, its DRC figure the router's count after the stage's antenna round,
+and its cell area that of the final database without fill, taps and
+diodes. signoff-14 to signoff-17 are full sign-off runs; their hold is the
+worst at any corner (ff). eco-6's WNS, TNS and hold are those of round 1's
+input, route-23's final database extracted; its hold is the worst at any
+corner (ff).

@@ -13,9 +13,9 @@ The block is one flat hard macro, `nolana_vnf`, in sky130hd with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` SRAMs, timed at 86 MHz for the base
 revision and 90 MHz for the later ECO revision.
 
-![final layout, registers coloured by unit](runs/route-21.png)
+![final layout, registers coloured by unit](runs/route-23.png)
 
-The picture is the final database of run route-21: SRAMs in grey, the pixel
+The picture is the final database of run route-23: SRAMs in grey, the pixel
 pipeline in the central channel, the north vertical channels kept free for
 the SRAM pins and the register port, registers coloured by unit (pyramid
 blue, upsampler teal, block units orange, decimator yellow, video input
@@ -24,21 +24,22 @@ green, register side red).
 ## Targets and results
 
 Neither revision is signed off, and release 1.0 is not made: `signoff run
---release` (release-3, commit 8309c8a) ends in SIGNOFF FAIL on both, with
-29 checks passed on the base and 30 on the ECO revision; each fails only
-its slew check and the die-area goal.
+--release` (release-4, commit c61a577) ends in SIGNOFF FAIL on both, with
+29 checks passed on the base and 31 on the ECO revision. The base fails its
+slew check and the die-area goal; the ECO revision fails only the die-area
+goal.
 
-- Base, 86 MHz: route-21 (flow of 7909c4a: route-19's clock trim database
-  through the new slew stage), sign-off run signoff-12. Setup, hold,
-  routing, DRC, LVS, antennas, equivalence, power and IR pass, and so do
-  the own checks (clock insertion delay and skew at every corner, scan
-  shift, four-state reset, latency, utilization). Open under pending rows:
-  slew (127 pins at ss, none at tt or ff) and the die-area goal.
-- ECO revision, 90 MHz: eco-5, two rounds on route-21 (ECO scripts of
-  8309c8a), sign-off run signoff-13. Setup at 11.111 ns, hold, equivalence
-  with the frozen netlist, the frozen check, the clock check, routing, DRC,
-  LVS and antennas pass with 24 changed instances. Open under pending
-  rows: slew (81 pins at ss and 6 at tt) and the die-area goal.
+- Base, 86 MHz: route-23 (flow of 571dc81: route-19's clock trim database
+  through the slew stage), sign-off run signoff-15. Setup, hold, routing,
+  DRC, LVS, antennas, equivalence, power and IR pass, and so do the own
+  checks (clock insertion delay and skew at every corner, scan shift,
+  four-state reset, latency, utilization). Open under pending rows: slew
+  (11 pins at ss on 4 nets, none at tt or ff) and the die-area goal.
+- ECO revision, 90 MHz: eco-6, two rounds on route-23 (ECO scripts of
+  571dc81), sign-off run signoff-17. Setup at 11.111 ns, hold, slew at
+  every corner, equivalence with the frozen netlist, the frozen check, the
+  clock check, routing, DRC, LVS and antennas pass with 13 changed
+  instances. Open under its pending row: the die-area goal.
 
 Since signoff-6 the post-route stage and the ECO round judge their repairs
 on the extraction, read again after each pass, in place of the resizer's
@@ -49,8 +50,8 @@ Base revision, 86 MHz:
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | signoff-12 |
-| input-to-output latency | at most 17,260 cycles | 5,758 cycles | signoff-12 |
+| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | signoff-15 |
+| input-to-output latency | at most 17,260 cycles | 5,758 cycles | signoff-15 |
 | placed instances | 29,290 planned (measured, route-5) | 29,375 after placement with `PYRAMID_LEVELS = 3` | route-16 |
 | die area (goal) | at most 3,630,000 um2 | 4,012,100 um2; three floorplans of the 44% outline overflow global route, the best by 26,122 edges (miss) | outline-1 to outline-3 |
 | starting utilization outside macros and halos | 44% | 28.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-16 |
@@ -58,51 +59,51 @@ Base revision, 86 MHz:
 | coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | signoff-6 |
 | global route overflow | none | 0 | route-16 |
 | setup after global route, 10.56 ns (DR7) | WNS at least 0 | -1.318 ns at ss (-0.251 at 11.627 ns), left to the post-route repair (-0.224 at 10.56 ns after it, on the extraction) | route-16, route-17 (same global route) |
-| detailed route | no violation | 19 router markers after the route and antenna stages, 1 after the post-route stage, 0 after the clock trim stage, 1 after the slew stage's antenna rounds; 0 in sign-off | route-17, route-19, route-21, signoff-12 |
-| sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed; open: electrical, goals (the run renewed the record, which signoff-11 had failed on the new setup slack) | signoff-12 |
-| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.603, tt +4.345, ff +4.578 ns; shift: ss +8.034, tt +9.483, ff +10.052 ns; TNS 0 | signoff-12 |
-| hold after extraction | WNS at least 0 | func and shift: ss +0.366, tt +0.137, ff +0.059 ns; TNS 0 | signoff-12 |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) | release-3 |
-| DRC | clean | 0 | signoff-12 |
-| LVS | clean | clean | signoff-12 |
-| antennas | clean | 0 nets over the ratio | signoff-12 |
-| slew | at most 0.75 ns | 127 pins over at ss on 14 nets (worst 1.017 ns; route-19: 279 on 34 nets), none at tt or ff; no capacitance miss (miss) | signoff-12 |
-| clock slew at tt | at most 150 ps | 142.5 ps | signoff-12 |
-| pix_clk port skew | at most 0.5 ns | ss 0.212, tt 0.089, ff 0.057 ns | signoff-12 |
-| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.404 / 0.504, tt 1.866 / 0.262, ff 1.203 / 0.168 ns (route-17: ss 3.599, a miss) | route-21 (`make clock-check` on the views' SPEF) |
-| static IR drop | 3% per rail | VPWR 0.064%, VGND 0.066% with ideal supplies on the met5 pins | signoff-12 |
-| scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-21 |
-| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-21 |
+| detailed route | no violation | 19 router markers after the route and antenna stages, 1 after the post-route stage, 0 after the clock trim stage, 1 after the slew stage's antenna rounds; 0 in sign-off | route-17, route-19, route-23, signoff-15 |
+| sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open: electrical, goals (signoff-14 renewed the record) | signoff-15 |
+| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.600, tt +4.344, ff +4.577 ns; shift: ss +8.035, tt +9.480, ff +10.050 ns; TNS 0 | signoff-15 |
+| hold after extraction | WNS at least 0 | func and shift: ss +0.366, tt +0.132, ff +0.057 ns; TNS 0 | signoff-15 |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) | release-4 |
+| DRC | clean | 0 | signoff-15 |
+| LVS | clean | clean | signoff-15 |
+| antennas | clean | 0 nets over the ratio | signoff-15 |
+| slew | at most 0.75 ns | 11 pins over at ss on 4 nets (worst 0.860 ns; route-21: 127 on 14 nets), none at tt or ff; no capacitance miss (miss) | signoff-15 |
+| clock slew at tt | at most 150 ps | 142.7 ps | signoff-15 |
+| pix_clk port skew | at most 0.5 ns | ss 0.215, tt 0.090, ff 0.058 ns | signoff-15 |
+| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.426 / 0.508, tt 1.876 / 0.262, ff 1.208 / 0.168 ns (route-17: ss 3.599, a miss) | route-23 (`make clock-check` on the views' SPEF) |
+| static IR drop | 3% per rail | VPWR 0.063%, VGND 0.066% with ideal supplies on the met5 pins | signoff-15 |
+| scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-23 |
+| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-23 |
 
-ECO revision, 90 MHz (run eco-5, two rounds on route-21's final database,
-the base's best routed database; sign-off run signoff-13). route-21 already
-meets 11.111 ns at every corner (round 1's input, and signoff-12 at tt and
+ECO revision, 90 MHz (run eco-6, two rounds on route-23's final database,
+the base's best routed database; sign-off run signoff-17). route-23 already
+meets 11.111 ns at every corner (round 1's input, and signoff-15 at tt and
 ff).
 
 | round | cells added / resized / moved | setup WNS / TNS at ss, 11.111 ns | hold WNS ss / tt / ff | insertion delay / skew, own check | equivalence |
 |---|---|---|---|---|---|
-| input (route-21) | - | +0.090 / 0 ns | +0.377 / +0.138 / +0.060 ns | ss 3.404 / 0.504, tt 1.866 / 0.262, ff 1.203 / 0.168 ns | - |
-| 1 | 12 / 11 / 5 | -0.155 / -0.155 ns after its reroute (6 router markers) | +0.377 / +0.138 / +0.061 ns | - | - |
-| 2 | 1 / 4 / 1, and the 3 nets of round 1's markers rerouted | +0.107 / 0 ns (signoff-13) | +0.366 / +0.138 / +0.060 ns (signoff-13) | ss 3.405 / 0.504, tt 1.869 / 0.262, ff 1.204 / 0.168 ns | proven (signoff-13) |
+| input (route-23) | - | +0.088 / 0 ns | +0.369 / +0.133 / +0.058 ns | ss 3.426 / 0.508, tt 1.876 / 0.262, ff 1.208 / 0.168 ns | - |
+| 1 | 0 / 9 / 4 | +0.139 / 0 ns after its reroute (1 router marker) | +0.369 / +0.133 / +0.058 ns | - | - |
+| 2 | 0 / 0 / 0, and the 2 nets of round 1's marker rerouted | +0.139 / 0 ns (signoff-17) | +0.366 / +0.132 / +0.057 ns (signoff-17) | ss 3.425 / 0.508, tt 1.875 / 0.262, ff 1.207 / 0.168 ns | proven (signoff-17) |
 
 | target | limit | result | run |
 |---|---|---|---|
-| rounds | at most 3 | 2 | eco-5 |
-| instances added, resized or moved | at most 1,500 | 34 in the rounds' reports; 24 by the sign-off's count (`eco_cells_changed`) | eco-5, signoff-13 |
-| setup after extraction, 11.111 ns | WNS at least 0 in both modes at every corner | func: ss +0.107, tt +4.345, ff +4.578 ns; shift: ss +8.034, tt +9.482, ff +10.051 ns; TNS 0 | signoff-13 |
-| hold after extraction | WNS at least 0 | func and shift: ss +0.366, tt +0.138, ff +0.060 ns | signoff-13 |
-| equivalence with the frozen netlist | proven | 45 of 45 outputs, 4,229 of 4,229 registers (scan_en and test_mode at 0) | signoff-13 |
-| routing, DRC, LVS, antennas | clean | 0 shorts and opens, 0 DRC (236 deck rules), LVS clean, 0 antenna nets | signoff-13 |
-| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-5 |
-| pix_clk insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | ss 3.405 / 0.504, tt 1.869 / 0.262, ff 1.204 / 0.168 ns | eco-5 (`make eco-clock-check`) |
-| slew | at most 0.75 ns | 81 pins over at ss and 6 at tt, worst 1.521 ns at ss on a net that round 2 rerouted; none at ff (miss) | signoff-13 |
-| power, IR drop at 11.111 ns | 3% per rail | 134.2 mW; VPWR 0.067%, VGND 0.069% | signoff-13 |
-| sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; electrical and goals open under pending rows (the run renewed the record) | signoff-13 |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 30 checks passed; failed electrical and goals (open under pending rows) | release-3 |
+| rounds | at most 3 | 2 | eco-6 |
+| instances added, resized or moved | at most 1,500 | 13 in the rounds' reports and by the sign-off's count (`eco_cells_changed`) | eco-6, signoff-17 |
+| setup after extraction, 11.111 ns | WNS at least 0 in both modes at every corner | func: ss +0.139, tt +4.344, ff +4.577 ns; shift: ss +8.035, tt +9.480, ff +10.050 ns; TNS 0 | signoff-17 |
+| hold after extraction | WNS at least 0 | func and shift: ss +0.366, tt +0.132, ff +0.057 ns | signoff-17 |
+| equivalence with the frozen netlist | proven | 45 of 45 outputs, 4,229 of 4,229 registers (scan_en and test_mode at 0) | signoff-17 |
+| routing, DRC, LVS, antennas | clean | 0 shorts and opens, 0 DRC (236 deck rules), LVS clean, 0 antenna nets | signoff-17 |
+| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-6 |
+| pix_clk insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | ss 3.425 / 0.508, tt 1.875 / 0.262, ff 1.207 / 0.168 ns | eco-6 (`make eco-clock-check`) |
+| slew | at most 0.75 ns | 0 pins over at every corner, worst 0.372 ns at ss (eco-5: 81 at ss and 6 at tt) | signoff-17 |
+| power, IR drop at 11.111 ns | 3% per rail | 134.2 mW; VPWR 0.066%, VGND 0.069% | signoff-17 |
+| sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 31 checks passed; goals open under its pending row (signoff-16 renewed the record) | signoff-17 |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 31 checks passed; failed goals (open under its pending row) | release-4 |
 
 The runs are recorded in [runs/](runs/index.rst). The figures that the
 sign-off's record check compares are in `runs/signoff.csv`, written by
-signoff-12 for the base and signoff-13 for the ECO revision. Every figure
+signoff-14 for the base and signoff-16 for the ECO revision. Every figure
 comes from the run named beside it.
 
 ## Using it
@@ -166,36 +167,32 @@ core of 2,519.9 x 1,574.9 um.
 
 ## Open items
 
-- Slew (signoff-12): 127 pins over 0.75 ns at ss on 14 nets, none at tt
-  or ff, the worst 1.017 ns. The slew stage after the clock trim stage
-  (route-21) took the 76 nets within 5% of the limit, moved their met1 and
-  met2 runs to met3 and met4 and gave their weak drivers a stronger size
-  or a buffer, which cleared 32 of route-19's 34 nets. The two left
-  (net12022, net12060) were laid back on met1 and met2 by the stage's own
-  antenna repair, two short nets now drive a gate that the stage made
-  stronger, and ten nets that it did not take went over after its reroute.
-  A second version of the stage, with rounds, the move repeated after each
-  antenna repair, and buffers in place of stronger drivers behind slow
-  inputs, left 11 pins on 4 nets after its first round (route-22, a probe
-  not kept for want of time to rebuild the ECO revision on it). Earlier
-  attempts at global route (grt-1) and after the post-route stage
-  (route-18, route-20) are recorded and were not kept.
-- The clock insertion delay at ss has 0.096 ns left to the 3.5 ns limit
-  (route-21).
+- Slew (signoff-15): 11 pins over 0.75 ns at ss on 4 nets, none at tt or
+  ff, the worst 0.860 ns. The slew stage (route-23) takes the nets within
+  5% of the limit, moves their met1 and met2 runs to met3 and met4, again
+  after each antenna repair, and gives their weak drivers a stronger size,
+  or a buffer where the driver's inputs are slow. Its one round took 76
+  nets; four nets that it had not taken went over after its reroute:
+  ``sram_c_addr0[7]``, a scan flop's output over 329 um, ``_11517_``
+  (nand2_2, 272 um), and two short nets behind a nor2_1 and an o21ai_0. A second round took them, but
+  its reroute started from over 2,000 router markers and had not converged
+  after an hour (route-22). Earlier attempts at global route (grt-1) and
+  after the post-route stage (route-18, route-20) are recorded and were not
+  kept.
+- The clock insertion delay at ss has 0.074 ns left to the 3.5 ns limit
+  (route-23; 0.096 ns in route-21). What moved the latest sink by 22 ps
+  was not traced.
 - The router's markers of the route stage gather at the south-west corner
   of SRAM a (17 of 19 in route-16); the post-route reroute clears them, but
   the spot is the same run after run. A second spot in the central channel
-  near (1,000, 615) um held route-21's last marker and eco-5's six after
-  round 1, which round 2 cleared.
+  near (1,000, 615) um held route-21's last marker, eco-5's six after
+  round 1 and eco-6's one after round 1; round 2 cleared each time.
 - The die area and starting utilization miss the 44% outline (outline-1 to
   outline-3). The SRAMs block met1 to met3 over their area, so the nets
   between vertical channels can cross a macro row only in the central
   channel and the corridors; the best of three floorplans still overflowed
   by 26,122 edges.
-- The ECO revision rests on route-21, which keeps the base's open items.
-  Its rounds reroute the nets that they change without the slew stage's
-  move to met3 and met4, and round 2's resize of ``place8690`` left its
-  net at 1.521 ns at ss and 1.031 ns at tt (signoff-13).
+- The ECO revision rests on route-23, which keeps the base's open items.
 - Mutants survive that no test can catch (function-1): the redundant
   `~frame_error` term of the block engine's `frame_clean`, a first-word wait
   cleared by an abort, and the previous width loaded while the engine clock
@@ -204,5 +201,6 @@ core of 2,519.9 x 1,574.9 um.
   engine's flush wait, which only `flush_done` can leave.
 - The nine testbench runs take 42 s on the frozen RTL (function-1), over the
   40 s asked, 48 s in signoff-5, 47 s in signoff-6 and 45 s in signoff-12;
-  the speed of this machine varies (33 to 52 s on earlier commits). This is
-  a miss.
+  the speed of this machine varies (33 to 52 s on earlier commits). signoff-15's
+  bench, run again one test after another while a routing run was going
+  on, took 50 s, 35 s of it in the two longest runs (workload and line1406). This is a miss.
