@@ -81,6 +81,7 @@ eco-6          571dc81   ECO rounds 1 and 2   +0.088 at 11.111 ns  0      +0.058
 signoff-16     571dc81   ECO sign-off (rec.)  +0.139 at 11.111 ns  0      +0.057  -         0      309,617 um2
 signoff-17     571dc81   ECO sign-off         +0.139 at 11.111 ns  0      +0.057  -         0      309,617 um2
 release-4      c61a577   release bars         +0.600 / +0.139      0      +0.057  -         0      -
+route-24       c61a577   probe rounds (stop)  +0.604 at 11.627 ns  0      +0.058  -         0      -
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -111,7 +112,8 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `route-22 <route-22.rst>`_, `eco-5 <eco-5.rst>`_, `signoff-13 <signoff-13.rst>`_,
 `release-3 <release-3.rst>`_, `route-23 <route-23.rst>`_,
 `signoff-14 and signoff-15 <signoff-14.rst>`_, `eco-6 <eco-6.rst>`_,
-`signoff-16 and signoff-17 <signoff-16.rst>`_, `release-4 <release-4.rst>`_.
+`signoff-16 and signoff-17 <signoff-16.rst>`_, `release-4 <release-4.rst>`_,
+`route-24 <route-24.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -242,3 +244,7 @@ diodes. signoff-14 to signoff-17 are full sign-off runs; their hold is the
 worst at any corner (ff). eco-6's WNS, TNS and hold are those of round 1's
 input, route-23's final database extracted; its hold is the worst at any
 corner (ff).
+
+route-24 ran the ECO rounds of c61a577 at the base's period (11.627 ns) on
+route-23's final database, as a probe; its WNS, TNS and hold are those of
+round 1's input, and its DRC figure the router's count after round 2.

@@ -176,7 +176,9 @@ core of 2,519.9 x 1,574.9 um.
   ``sram_c_addr0[7]``, a scan flop's output over 329 um, ``_11517_``
   (nand2_2, 272 um), and two short nets behind a nor2_1 and an o21ai_0. A second round took them, but
   its reroute started from over 2,000 router markers and had not converged
-  after an hour (route-22). Earlier attempts at global route (grt-1) and
+  after an hour (route-22). The ECO rounds run at the base's period as a
+  last stage left 6 pins on 2 nets of the congested spot in the central
+  channel (route-24, a probe). Earlier attempts at global route (grt-1) and
   after the post-route stage (route-18, route-20) are recorded and were not
   kept.
 - The clock insertion delay at ss has 0.074 ns left to the 3.5 ns limit
