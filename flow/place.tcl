@@ -10,8 +10,15 @@ set_padding
 # global placement
 # routability-driven placement spreads the cells where the routing estimate
 # overflows, which at the target density is the central channel below
-# SRAMs B and P0, where the register logic meets the block units
-global_placement -timing_driven -routability_driven -density $place_density
+# SRAMs B and P0, where the register logic meets the block units.
+# The timing-driven net weights come from a repair that is undone at once
+# (-keep_resize_below_overflow 0). When the placer kept that repair's
+# buffers, its second reweighting, at 19% density overflow, removed about
+# 6,000 buffers and inserted 3,500. The placer then diverged, fell back to a
+# snapshot at 19.6% overflow and stopped there, and the detailed placer
+# legalized the clumps that were left. Their wires overflowed the central
+# channel in global route. repair_design below buffers the placed netlist.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # read capture
