@@ -88,6 +88,7 @@ coverage-3     711d9b7   coverage check       -                    -      -     
 shift-1        711d9b7+  shift constraints    -                    -      -       -         -      -
 grt-2          711d9b7+  global route (stop)  -                    -      -       120       -      -
 route-25       e7e293f   global route (stop)  +0.124 at 10.56 ns   0      +0.051  115       -      257,936 um2
+place-7        e7e293f+  first global route   -0.061 at 10.56 ns   -0.06  +0.045  0         -      263,455 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -269,3 +270,10 @@ global-route stage of e7e293f, where it stopped. Its WNS and TNS are those
 of placement, its hold that of the clock-tree stage, its overflow that of
 the stage's second route over all layers, and its cell area that of
 placement.
+
+place-7 ran probes of the placement stage, with a changed
+``global_placement`` command, on route-25's power-grid database, each
+followed by the scan and clock-tree stages and the global-route stage's
+first route. Its figures are those of probe A, which 335d197 took (the
+commit message calls the probes place-1): WNS and TNS of placement, hold of
+the clock-tree stage, overflow of the first route, cell area of placement.
