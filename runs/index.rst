@@ -89,6 +89,7 @@ shift-1        711d9b7+  shift constraints    -                    -      -     
 grt-2          711d9b7+  global route (stop)  -                    -      -       120       -      -
 route-25       e7e293f   global route (stop)  +0.124 at 10.56 ns   0      +0.051  115       -      257,936 um2
 place-7        e7e293f+  first global route   -0.061 at 10.56 ns   -0.06  +0.045  0         -      263,455 um2
+route-26       335d197   detailed route       -0.144 at 10.56 ns   -1.06  -0.006  0         65     263,455 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -121,7 +122,7 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `signoff-14 and signoff-15 <signoff-14.rst>`_, `eco-6 <eco-6.rst>`_,
 `signoff-16 and signoff-17 <signoff-16.rst>`_, `release-4 <release-4.rst>`_,
 `route-24 <route-24.rst>`_, `bench-4, mutants-5 and coverage-3 <bench-4.rst>`_,
-`shift-1 <shift-1.rst>`_, `grt-2 <grt-2.rst>`_, `route-25 <route-25.rst>`_.
+`shift-1 <shift-1.rst>`_, `grt-2 <grt-2.rst>`_, `route-25 <route-25.rst>`_, `place-7 <place-7.rst>`_, `route-26 <route-26.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -277,3 +278,10 @@ followed by the scan and clock-tree stages and the global-route stage's
 first route. Its figures are those of probe A, which 335d197 took (the
 commit message calls the probes place-1): WNS and TNS of placement, hold of
 the clock-tree stage, overflow of the first route, cell area of placement.
+
+route-26 ran the flow of 335d197 on route-25's folder, from place-7's
+probe A placement, scan and clock-tree databases, and was still running
+when its row was written (post-route stage). Its WNS, TNS and hold are
+those of the global-route stage (hold at ff, estimates), its overflow that
+of the stage's second route, its DRC figure the router's markers after the
+antenna stage, and its cell area that of placement.

@@ -1,0 +1,81 @@
+route-26: the RTL of 711d9b7 with the placement of 335d197
+===========================================================
+
+Command: ``make views && make eco-views`` in ``build/flow`` (THREADS=4,
+ROUTE_THREADS=8), flow of 335d197. The folder held route-25's synthesis,
+floorplan and power grid, whose inputs had not changed. Its placement,
+scan and clock-tree databases are those of place-7's probe A: the probe
+ran the commands of the committed flow/place.tcl, flow/scan.tcl and
+flow/cts.tcl on the same power-grid database at the same thread count, and
+the folder's stage stamps were written for them, so make started at the
+global-route stage. CI's placement of 335d197 (a clean clone, THREADS=4)
+gave the same report to the digit: 28,734 cells, WNS -0.061 ns at
+10.56 ns.
+
+======================  =====================================================
+stage                   result
+======================  =====================================================
+synthesis               26,707 cells, 4,249 flops, 82 clock gates, 10 SRAMs
+                        (route-25)
+placement               28,734 placed cells, 29.3% (30.8% with taps); setup
+                        WNS -0.061 ns at 10.56 ns (TNS -0.061 ns) and
+                        +1.006 ns at 11.627 ns; 43 minutes
+scan                    8 chains: seven of 559 or 560 pix_clk flops, one of
+                        335 cfg_clk flops
+clock tree              41,009 instances; setup WNS -0.146 ns, hold WNS
+                        +0.045 ns (placement parasitics)
+global route            first route without overflow after 17 rounds
+                        (2,637,442 um); 152 buffers and 3,615 diodes from
+                        the repairs; second, full route without overflow
+                        (2,697,127 um); 45,410 instances; setup WNS
+                        -0.144 ns at 10.56 ns and +0.923 ns at 11.627 ns,
+                        hold -0.006 ns at ff; pix_clk latest arrival
+                        3.766 ns, spread 0.731 ns (estimates); 5 minutes
+detailed route          14 passes in 51 minutes, 108 router markers (80
+                        shorts, 28 spacing) and 243 antenna nets left
+antenna stage           one round, 482 diodes; 65 router markers and 10
+                        antenna nets left; 24 minutes
+post-route stage        running when this record was written (below)
+======================  =====================================================
+
+Router markers by pass (the router's own counts):
+
+- detailed route (51 minutes): 36,408, 22,160, 20,918, 7,221, 2,603,
+  1,347, 972, 663, 558, 511, 246, 138, 111, 108;
+- antenna stage (24 minutes): 7,480, 1,617, 1,238, 481, 300, 185, 163,
+  155, 152, 146, 124, 85, 65, 65;
+- post-route reroute (from 00:48, up to 30 passes): 24,641, 11,135,
+  9,661, 6,213, 4,286, 3,191, 2,601, 2,146, 1,764, 1,376, 707, 521, 478,
+  300, 243, 224, 222, 725, 114, 98, 94, 94, 32, 32, 32, 32, 32.
+
+Before its reroute the post-route stage's repairs on the extraction gave
+setup WNS -0.393, -0.396, -0.236, -0.342 and -0.331 ns at 10.56 ns after
+passes 1 to 5 (log), and 3 hold buffers.
+
+The markers after the detailed route and the antenna stage gather in two
+spots (route_first_drc.rpt and route_drc.rpt):
+
+================================================  ===========  ===========
+spot                                              after route  after
+                                                               antennas
+================================================  ===========  ===========
+north-east corner of SRAM P4, where the channel   52           35
+between SRAMs P4 and P6 opens into the central
+channel, x 1,950 to 2,000 um, y 700 to 750 um
+(shorts among nets that include
+``sram_p3_addr0[1]``)
+below the south-east corner of SRAM A, at the     32           28
+mouth of the channel between SRAMs A and B,
+x 450 to 550 um, y 850 to 900 um (shorts among
+nets that include ``sram_a_wdata0[3]``)
+channel between SRAMs P0 and P2, (1,025, 646) um  20           0
+elsewhere                                         4            2
+================================================  ===========  ===========
+
+The layout picture (``runs/route-26.png``, ``make picture`` commands on
+``5_4_route.odb``) shows the units in the central channel and the south
+vertical channels, and the north channels free of logic except for the
+read capture flops, as in route-23.
+
+The run went on after this record: the clock-trim, slew and final stages,
+the views and the ECO rounds had not run when it was written.

@@ -28,12 +28,18 @@ count from the start of the last line even when a TVALID gap makes that
 line overrun its period, and an abort in the cycle of a start of frame
 clears the map-valid flag (design review DR21 and DR22, bench-4). The same
 commit makes the flow's shift-mode steps and the shift SDC view time
-`scan_en` (DR16, shift-1). The layout of this RTL, route-25, stopped in
-its global-route stage with two GCells of overflow (grt-2), so neither
-revision of the current RTL has a layout or a sign-off run. The layout
-figures below are those of route-23 and eco-6, which ran the RTL before
-711d9b7, and hold for that RTL only; the function figures marked 711d9b7
-(bench, mutants, coverage) are of the current RTL.
+`scan_en` (DR16, shift-1). The first layout of this RTL, route-25, stopped
+in its global-route stage with two GCells of overflow (grt-2): its global
+placement had diverged and stopped at 19.6% density overflow instead of
+10%, and the clumps that it left filled the central channel (place-7).
+Since 335d197 the placement stage finishes at 10%. route-26, the second
+layout of this RTL, then routed globally without overflow and went on
+through detailed routing; it had not reached its final database when this
+table was written, so neither revision of the current RTL has a final
+layout or a sign-off run yet. The layout figures below marked route-26 are
+of the current RTL. The others are those of route-23 and eco-6, which ran
+the RTL before 711d9b7, and hold for that RTL only. The function figures
+marked 711d9b7 (bench, mutants, coverage) are of the current RTL.
 
 On the RTL before 711d9b7, neither revision is signed off, and release 1.0
 is not made: `signoff run --release` (release-4, commit c61a577) ends in SIGNOFF FAIL on both, with
@@ -64,13 +70,13 @@ Base revision, 86 MHz:
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | bench-4 (711d9b7) |
 | input-to-output latency | at most 17,260 cycles | 5,758 cycles | bench-4 (711d9b7) |
-| placed instances | 29,290 planned (measured, route-5) | 29,605 after placement with `PYRAMID_LEVELS = 3` (29,375 before 711d9b7, route-16) | route-25 |
+| placed instances | 29,290 planned (measured, route-5) | 28,734 after placement with `PYRAMID_LEVELS = 3` (29,375 before 711d9b7, route-16) | route-26 (711d9b7, placement of 335d197) |
 | die area (goal) | at most 3,630,000 um2 | 4,012,100 um2; three floorplans of the 44% outline overflow global route, the best by 26,122 edges (miss) | outline-1 to outline-3 |
 | starting utilization outside macros and halos | 44% | 28.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-16 |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | mutants-5 (711d9b7) |
 | coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | coverage-3 (711d9b7) |
-| global route overflow | none | 0 | route-16 |
-| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -1.318 ns at ss (-0.251 at 11.627 ns), left to the post-route repair (-0.224 at 10.56 ns after it, on the extraction) | route-16, route-17 (same global route) |
+| global route overflow | none | 0 (route-16 before 711d9b7: 0) | route-26 |
+| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.144 ns at ss (+0.923 at 11.627 ns), left to the post-route repair; before 711d9b7 -1.318 ns (route-16), and -0.224 ns after the post-route repair on the extraction (route-17) | route-26, route-16, route-17 |
 | detailed route | no violation | 19 router markers after the route and antenna stages, 1 after the post-route stage, 0 after the clock trim stage, 1 after the slew stage's antenna rounds; 0 in sign-off | route-17, route-19, route-23, signoff-15 |
 | sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open: electrical, goals (signoff-14 renewed the record) | signoff-15 |
 | setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.600, tt +4.344, ff +4.577 ns; shift: ss +8.035, tt +9.480, ff +10.050 ns; TNS 0 | signoff-15 |
@@ -222,19 +228,15 @@ core of 2,519.9 x 1,574.9 um.
   The speed of this machine varies. This is a miss.
 - The bench runs `PYRAMID_LEVELS = 3` only; the stream-error cases of
   bench-4 were not run at two levels.
-- route-25, the layout of 711d9b7, stopped in its global-route stage
-  (grt-2). Its placement spreads register-side logic into the top of the
-  west end strip, whose nets reach the register port along the north
-  corridor, and its first global route is 12% longer than that of the RTL
-  before, needs 106 rounds to clear its overflow (the stage now allows 300)
-  and spreads the pix_clk arrivals over 2.0 ns against 0.6 ns before: clock
-  nets detour through the north corridor and two vertical channels around
-  the central channel, whose horizontal tracks this placement fills (on
-  met3 alone or on met1 to met4 alike). The
-  stage's second, full route stops with two GCells over by one track at
-  the mouth of the channel between SRAMs P0 and P2. Routing without that
-  second route, or with it before the antenna repair, clears the overflow
-  but keeps the clock spread near 1.4 ns with hold misses on the
-  estimates, so neither was kept. Neither revision of the current RTL has
-  a layout, and the base and ECO layouts, sign-off runs and views of this
-  RTL remain to be made.
+- route-26, the layout of 711d9b7, had reached its post-route stage
+  when this list was written; its views, timing models, ECO rounds and
+  both sign-off runs remain to be made, and the README, the integration
+  manual and `handoff/` still give route-23's and eco-6's. Its detailed
+  route left 108 router markers and its antenna stage 65, more than
+  route-16's 57 and 19, in two spots: the north-east corner of SRAM P4,
+  where the channel between SRAMs P4 and P6 opens into the central
+  channel, at about (1,970, 706) um, and the mouth of the channel between
+  SRAMs A and B at about (495, 880) um.
+- Placement now takes about 43 minutes at four threads (15 before
+  335d197): the placer's timing-driven repairs are undone, and
+  repair_design then buffers the whole netlist (place-7).
