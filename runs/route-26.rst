@@ -44,9 +44,13 @@ Router markers by pass (the router's own counts):
   1,347, 972, 663, 558, 511, 246, 138, 111, 108;
 - antenna stage (24 minutes): 7,480, 1,617, 1,238, 481, 300, 185, 163,
   155, 152, 146, 124, 85, 65, 65;
-- post-route reroute (from 00:48, up to 30 passes): 24,641, 11,135,
+- post-route reroute (30 passes, about 1 h 30 min): 24,641, 11,135,
   9,661, 6,213, 4,286, 3,191, 2,601, 2,146, 1,764, 1,376, 707, 521, 478,
-  300, 243, 224, 222, 725, 114, 98, 94, 94, 32, 32, 32, 32, 32.
+  300, 243, 224, 222, 725, 114, 98, 94, 94, 32, 32, 32, 32, 32, 14, 14,
+  12, 12;
+- the post-route stage's first antenna round, whose reroute starts again
+  from the router's first pass: 3,833, 1,425, 1,166, 719, 645, 554, 468,
+  440, 414 when this record was written.
 
 Before its reroute the post-route stage's repairs on the extraction gave
 setup WNS -0.393, -0.396, -0.236, -0.342 and -0.331 ns at 10.56 ns after
