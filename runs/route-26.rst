@@ -51,7 +51,14 @@ clock trim stage        latest pix_clk sink 3.669 ns before and 3.585 ns
                         -0.244 ns at 10.56 ns; hold +0.160 / +0.105 /
                         +0.053 ns at ss / tt / ff; 12 nets rerouted, 0
                         router markers after 2 passes; 3 minutes
-slew stage              running when this record was written
+slew stage              running when this record was written: round 1
+                        took 185 nets with 1,094 pins within 5% of
+                        0.75 ns at ss on the stage's input extraction
+                        (route-23: 76 nets, 650 pins), the worst at
+                        1.20 ns; setup WNS -0.244 ns at 10.56 ns and hold
+                        +0.160 / +0.105 / +0.054 ns at ss / tt / ff before
+                        its repairs; after its reroutes, one antenna round
+                        on 18 nets (21 violations)
 ======================  =====================================================
 
 Router markers by pass (the router's own counts):
@@ -69,7 +76,18 @@ Router markers by pass (the router's own counts):
   206, 98, 77, 55, 40, 40, 40, 40, 39, 38, 38, 21, 21;
 - its second antenna round (11 diodes): 495, 128, 82, 46, 46, and then 21
   in each of the last 26 passes;
-- the clock trim stage: 20, 0.
+- the clock trim stage: 20, 0;
+- the slew stage's reroute of its 185 nets (1 h 42 min): 11,429, 2,865,
+  2,439, 1,553, 1,057, 844, 707, 698, 690, 544, 436, 222, 161, 151, 141,
+  128, 124, 287, 85, 57, 57, 21, 13, 12, 12, 12, 12, 6, 6, 6, 6;
+- its two reroutes of the 7 nets that the 6 markers named, with their
+  wires removed: 315, 114, 101, 98, 96, 96, 27, 27, 22, 22, 22, 14, 14,
+  14, 14, 14, 14, 14, 13, 13, 12, 12, 12, 12, 12, 12, 9, 9, 6, 6; and 296,
+  84, 51, 48, 48, 31, 31, 18, 18, 13, 13, 10 (14 times), 9, 6, 6, 6;
+- its first antenna round's reroute: 1,363, 140, 98, 15, 15, and then 6 in
+  each of the last 18 passes; the first reroute of the 7 nets after it:
+  308, 98, 31, 30, 30, 30, 30, 17, 17, 14, 14, 14, 12, 12, 11 (8 times),
+  9, 9, 6, 6. The second was running when this record was written.
 
 The post-route stage was started twice. The first start, on eight threads
 (ROUTE_THREADS), was stopped by the end of a session in its first antenna
@@ -116,5 +134,13 @@ shorts and 3 spacing markers among nets that include
 second antenna round's reroute kept them through its last 26 passes. The
 clock trim stage's reroute cleared them in two passes.
 
-The run went on after this record: the slew stage had started, and the
+Each reroute of the 7 nets ended with 6 markers, as the reroute before
+it had, and took between about 25 and 55 minutes by the times at which
+the log was read. The slew stage was started twice. The first start, on
+the same 14 threads, was stopped by the end of a session in its first
+reroute of the 7 nets; its main reroute had the same first and last
+counts as this one, and that reroute the same counts at its start and
+after 11 passes.
+
+The run went on after this record: the slew stage had not ended, and the
 final stage, the views and the ECO rounds had not run when it was written.
