@@ -57,8 +57,8 @@ slew stage              running when this record was written: round 1
                         (route-23: 76 nets, 650 pins), the worst at
                         1.20 ns; setup WNS -0.244 ns at 10.56 ns and hold
                         +0.160 / +0.105 / +0.054 ns at ss / tt / ff before
-                        its repairs; after its reroutes, one antenna round
-                        on 18 nets (21 violations)
+                        its repairs; after its reroutes, two antenna
+                        rounds, on 21 and on 6 violations
 ======================  =====================================================
 
 Router markers by pass (the router's own counts):
@@ -87,7 +87,12 @@ Router markers by pass (the router's own counts):
 - its first antenna round's reroute: 1,363, 140, 98, 15, 15, and then 6 in
   each of the last 18 passes; the first reroute of the 7 nets after it:
   308, 98, 31, 30, 30, 30, 30, 17, 17, 14, 14, 14, 12, 12, 11 (8 times),
-  9, 9, 6, 6. The second was running when this record was written.
+  9, 9, 6, 6; the second: 305, 106, 71, 71, 53, 53, 40, 40, 36, 36, 36,
+  21, 21, 16, 16, 16, 13, 13, 10, 10, 10, 9 (6 times), 8, 8, 6, 6;
+- its second antenna round, on 6 violations: 373, 13, 17, and then 6 in
+  each of the last 18 passes; the first reroute of the 7 nets after it
+  was running when this record was written (290, 116, 52, 52, 17, 17, 16,
+  16, 14, 14, 14, 11, 11, 10, 10 in its first 15 passes).
 
 The post-route stage was started twice. The first start, on eight threads
 (ROUTE_THREADS), was stopped by the end of a session in its first antenna
