@@ -51,14 +51,19 @@ clock trim stage        latest pix_clk sink 3.669 ns before and 3.585 ns
                         -0.244 ns at 10.56 ns; hold +0.160 / +0.105 /
                         +0.053 ns at ss / tt / ff; 12 nets rerouted, 0
                         router markers after 2 passes; 3 minutes
-slew stage              running when this record was written: round 1
+slew stage              5 h 40 min (13:18 to 18:57 UTC): round 1
                         took 185 nets with 1,094 pins within 5% of
                         0.75 ns at ss on the stage's input extraction
                         (route-23: 76 nets, 650 pins), the worst at
                         1.20 ns; setup WNS -0.244 ns at 10.56 ns and hold
                         +0.160 / +0.105 / +0.054 ns at ss / tt / ff before
-                        its repairs; after its reroutes, two antenna
-                        rounds, on 21 and on 6 violations
+                        its repairs; 68 drivers resized and 78 buffers
+                        added (203 cells added, 38 moved in all), 184 nets
+                        lifted to met3 and met4, 368 nets rerouted; two
+                        antenna rounds, on 21 and on 6 violations, and 0
+                        antenna violations left; 9 router markers left
+final stage             31,309 routed cells, cell area 305,274 um2 without
+                        fill, taps and diodes, 33.9% utilization
 ======================  =====================================================
 
 Router markers by pass (the router's own counts):
@@ -90,9 +95,10 @@ Router markers by pass (the router's own counts):
   9, 9, 6, 6; the second: 305, 106, 71, 71, 53, 53, 40, 40, 36, 36, 36,
   21, 21, 16, 16, 16, 13, 13, 10, 10, 10, 9 (6 times), 8, 8, 6, 6;
 - its second antenna round, on 6 violations: 373, 13, 17, and then 6 in
-  each of the last 18 passes; the first reroute of the 7 nets after it
-  was running when this record was written (290, 116, 52, 52, 17, 17, 16,
-  16, 14, 14, 14, 11, 11, 10, 10 in its first 15 passes).
+  each of the last 18 passes; the two reroutes of the 7 nets after it:
+  290, 116, 52, 52, 17, 17, 16, 16, 14, 14, 14, 11, 11, 10, 10, 10, 8, 8,
+  8, and then 6 in each of the last 9 passes; and 293, 121, 44, 44, 15 (6
+  times), 10 (10 times), 9 (4 times), ending at 9.
 
 The post-route stage was started twice. The first start, on eight threads
 (ROUTE_THREADS), was stopped by the end of a session in its first antenna
@@ -147,5 +153,5 @@ reroute of the 7 nets; its main reroute had the same first and last
 counts as this one, and that reroute the same counts at its start and
 after 11 passes.
 
-The run went on after this record: the slew stage had not ended, and the
-final stage, the views and the ECO rounds had not run when it was written.
+The run went on after this record: the views, the ECO rounds and the
+sign-off runs had not ended when it was written.

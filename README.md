@@ -241,10 +241,11 @@ core of 2,519.9 x 1,574.9 um.
   SRAMs A and B at about (495, 880) um. The post-route stage left 21 at
   the south-west corner of SRAM A, which the clock trim stage cleared.
 - route-26's slew stage took 185 nets in its one round (route-23's took
-  76), the worst at 1.20 ns on the stage's input extraction; it had run
-  over four hours when this list was written. Each of its reroutes of the
-  7 nets that its last 6 router markers name ended with the same 6
-  markers, after 25 to 55 minutes each.
+  76), the worst at 1.20 ns on the stage's input extraction, and ran 5 h
+  40 min. Each of its reroutes of the 7 nets that its last 6 router
+  markers name ended with the same 6 markers, after 25 to 55 minutes
+  each, except the last, which ended with 9; the stage left those 9
+  router markers and no antenna violation.
 - The post-route stage of route-26 took 4 h 42 min on 14 threads. Each of
   its three reroutes (after the repairs and after each antenna round)
   starts again from the router's first pass, and their last passes spend
