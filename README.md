@@ -35,9 +35,9 @@ placement had diverged and stopped at 19.6% density overflow instead of
 Since 335d197 the placement stage finishes at 10%. route-26, the second
 layout of this RTL, then routed without overflow and went through its
 detailed route, post-route and clock trim stages with no router marker
-left; it was in its slew stage, before its final database, when this
-table was written, so neither revision of the current RTL has a final
-layout or a sign-off run yet. The layout figures below marked route-26 are
+left, and its slew stage left 9; it had written its final database, but
+not its views, when this table was written, so neither revision of the
+current RTL has views or a sign-off run yet. The layout figures below marked route-26 are
 of the current RTL. The others are those of route-23 and eco-6, which ran
 the RTL before 711d9b7, and hold for that RTL only. The function figures
 marked 711d9b7 (bench, mutants, coverage) are of the current RTL.
@@ -230,9 +230,9 @@ core of 2,519.9 x 1,574.9 um.
   The speed of this machine varies. This is a miss.
 - The bench runs `PYRAMID_LEVELS = 3` only; the stream-error cases of
   bench-4 were not run at two levels.
-- route-26, the layout of 711d9b7, was in its slew stage when this list
-  was written; its final database, views, timing models, ECO rounds and
-  both sign-off runs remain to be made, and the README, the integration
+- route-26, the layout of 711d9b7, had written its final database when
+  this list was written; its views, timing models, ECO rounds and both
+  sign-off runs remain to be made, and the README, the integration
   manual and `handoff/` still give route-23's and eco-6's. Its detailed
   route left 108 router markers and its antenna stage 65, more than
   route-16's 57 and 19, in two spots: the north-east corner of SRAM P4,
