@@ -185,11 +185,19 @@ proc clock_net_above_leaves {net} {
 }
 
 # detailed route of the changed nets, then of the nets that the router's
-# markers name, with their wires removed, at most twice
+# markers name, with their wires removed, at most twice. The retries stop
+# when one leaves as many markers as it found, and a set of nets whose
+# retry did so is not retried again in the stage: in route-26 the same 7
+# nets were retried six times, 25 to 55 minutes each, and each retry ended
+# with 6 markers or more (9 after the last).
+set futile_retries [dict create]
+set retries_run 0
+set retries_skipped 0
 proc route_clean {drc_report} {
+    global futile_retries retries_run retries_skipped
     set block [ord::get_db_block]
     route_changed $drc_report $::electrical_iterations
-    for {set attempt 0} {$attempt < 2 && [router_violation_count $drc_report] > 0} {incr attempt} {
+    for {set attempt 0} {$attempt < 2 && [set before [router_violation_count $drc_report]] > 0} {incr attempt} {
         set channel [open $drc_report]
         set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
         close $channel
@@ -199,9 +207,20 @@ proc route_clean {drc_report} {
             if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
         }
         if {![llength $nets]} break
+        set key [lsort [lmap net $nets {$net getName}]]
+        if {[dict exists $futile_retries $key]} {
+            puts "not rerouting the [llength $nets] nets that the router's markers name: a retry of the same nets did not lower the count"
+            incr retries_skipped
+            break
+        }
         puts "rerouting [llength $nets] nets that the router's markers name"
+        incr retries_run
         destroy_wires $nets
         route_changed $drc_report $::electrical_iterations
+        if {[router_violation_count $drc_report] >= $before} {
+            dict set futile_retries $key 1
+            break
+        }
     }
 }
 
@@ -352,6 +371,7 @@ puts $report "nets_lifted [dict size $lift_nets]"
 puts $report "nets_rerouted $nets_rerouted"
 puts $report "guide_runs_lifted $runs_lifted um $um_lifted"
 puts $report "router_violations [router_violation_count $report_dir/electrical_drc.rpt]"
+puts $report "marker_retries $retries_run skipped $retries_skipped"
 puts $report "sram_pin_patches $patches"
 puts $report "antenna_violations_rerouted $antennas_rerouted"
 puts $report "antenna_rounds $antenna_rounds"
