@@ -89,7 +89,8 @@ shift-1        711d9b7+  shift constraints    -                    -      -     
 grt-2          711d9b7+  global route (stop)  -                    -      -       120       -      -
 route-25       e7e293f   global route (stop)  +0.124 at 10.56 ns   0      +0.051  115       -      257,936 um2
 place-7        e7e293f+  first global route   -0.061 at 10.56 ns   -0.06  +0.045  0         -      263,455 um2
-route-26       6a1dd30   clock trim           -0.244 at 10.56 ns   -      +0.053  0         0      263,455 um2
+route-26       6a1dd30   final database       -0.244 at 10.56 ns   -      +0.054  0         9      305,274 um2
+route-27       99a1be6   antenna stage        -0.144 at 10.56 ns   -1.06  -0.006  0         65     263,455 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -122,7 +123,8 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `signoff-14 and signoff-15 <signoff-14.rst>`_, `eco-6 <eco-6.rst>`_,
 `signoff-16 and signoff-17 <signoff-16.rst>`_, `release-4 <release-4.rst>`_,
 `route-24 <route-24.rst>`_, `bench-4, mutants-5 and coverage-3 <bench-4.rst>`_,
-`shift-1 <shift-1.rst>`_, `grt-2 <grt-2.rst>`_, `route-25 <route-25.rst>`_, `place-7 <place-7.rst>`_, `route-26 <route-26.rst>`_.
+`shift-1 <shift-1.rst>`_, `grt-2 <grt-2.rst>`_, `route-25 <route-25.rst>`_, `place-7 <place-7.rst>`_, `route-26 <route-26.rst>`_,
+`route-27 <route-27.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -281,8 +283,15 @@ the clock-tree stage, overflow of the first route, cell area of placement.
 
 route-26 ran the flow of 335d197 on route-25's folder, from place-7's
 probe A placement, scan and clock-tree databases, and from its post-route
-stage on the flow of 6a1dd30, which changes only the thread count. It was
-still running when its row was written (slew stage). Its WNS and hold are
-those of the clock trim stage on the extraction (hold at ff), its overflow
-that of the global-route stage's second route, its DRC figure the router's
-markers after the clock trim stage, and its cell area that of placement.
+stage on the flow of 6a1dd30, which changes only the thread count. Its WNS
+and hold are those of the slew stage after its repairs and before its
+reroute, on the stage's input extraction (hold at ff), its overflow that
+of the global-route stage's second route, its DRC figure the router's
+markers that the slew stage left, and its cell area that of the final
+stage. Its build folder was lost before its views were made.
+
+route-27 runs the flow from synthesis in an empty folder, on a0df741 up to
+the antenna stage and on 99a1be6 after it. It was in its post-route stage
+when its row was written: its WNS, TNS, hold and overflow are those of the
+global-route stage, its DRC figure the router's markers after the antenna
+stage, and its cell area that of placement.

@@ -153,5 +153,6 @@ reroute of the 7 nets; its main reroute had the same first and last
 counts as this one, and that reroute the same counts at its start and
 after 11 passes.
 
-The run went on after this record: the views, the ECO rounds and the
-sign-off runs had not ended when it was written.
+The run's build folder was lost while its views were being made, so
+route-26 has no views, ECO rounds or sign-off runs, and none of its
+databases is left. route-27 rebuilds the layout from the committed files.

@@ -1,0 +1,71 @@
+route-27: route-26's layout rebuilt from the committed files
+=============================================================
+
+Command: ``make route``, then ``make electrical``, in a clone of main
+(``build/flow``, THREADS=4, ROUTE_THREADS=8, POST_ROUTE_THREADS=14) in an
+empty build folder, from synthesis; the route stage on a0df741, the later
+stages on 99a1be6. The two commits differ only in the slew stage's marker
+retries (flow/electrical.tcl), so every stage up to the clock trim stage
+runs the same commands as route-26. route-26's build folder, with its
+final database, was lost before its views were made, and no stage of it
+could be taken over.
+
+Started 14:47 UTC on 2026-12-27. Each stage's figures below were read from
+its report and log.
+
+======================  =====================================================
+stage                   result
+======================  =====================================================
+synthesis               26,707 cells, 807 buffers, 4,249 flops, 82 clock
+                        gates, 10 SRAMs (as route-25); 22 seconds
+floorplan and grid      core 2,519.88 x 1,574.88 um, 25.4% before
+                        placement
+placement               28,734 placed cells, 29.3% (30.8% with taps); setup
+                        WNS -0.061 ns at 10.56 ns (TNS -0.061 ns) and
+                        +1.006 ns at 11.627 ns; 38 minutes (14:48 to 15:26)
+scan                    8 chains: seven of 559 or 560 pix_clk flops, one of
+                        335 cfg_clk flops; 3 minutes
+clock tree              41,009 instances; setup WNS -0.146 ns, hold WNS
+                        +0.045 ns (placement parasitics); ``scan_en`` tree
+                        of 199, 34 and 6 buffers over 4,772 loads; 2
+                        minutes
+global route            45,410 instances, 570 SRAM input buffers, 144 clock
+                        guide runs lifted (7,145 um); setup WNS -0.144 ns
+                        at 10.56 ns and +0.923 ns at 11.627 ns, hold
+                        -0.006 ns; pix_clk latest arrival 3.766 ns, spread
+                        0.731 ns (estimates); 6 minutes
+detailed route          14 passes in 52 minutes, 108 router markers and 243
+                        antenna nets left
+antenna stage           one round, 482 diodes; 65 router markers and 10
+                        antenna nets left; 25 minutes
+post-route stage        started 16:58 UTC; not ended when this record was
+                        written
+======================  =====================================================
+
+Every figure above is route-26's, to the digit, and so are the router's
+marker counts pass by pass:
+
+- detailed route: 36,408, 22,160, 20,918, 7,221, 2,603, 1,347, 972, 663,
+  558, 511, 246, 138, 111, 108;
+- antenna stage: 7,480, 1,617, 1,238, 481, 300, 185, 163, 155, 152, 146,
+  124, 85, 65, 65.
+
+So the flow repeats route-26 from the committed files, from synthesis on,
+at these thread counts. route-26's placement, scan and clock-tree
+databases came from place-7's probe A, which ran the same commands.
+
+The router's elapsed time per pass (log), on eight threads:
+
+- detailed route: 6:00, 5:33, 4:34, 6:18, 3:18, 2:24, 2:07, 1:34, 2:26,
+  4:06, 2:54, 3:22, 4:07, 3:16;
+- antenna stage: 1:25, 0:51, 0:40, 1:52, 1:26, 1:34, 1:22, 1:35, 1:49,
+  2:24, 1:26, 2:16, 1:41, 4:09.
+
+A pass with under a hundred markers still takes one and a half to four
+minutes, so the passes of a reroute that keep the same markers at its end
+are not cheap.
+
+The slew stage of 99a1be6 stops retrying the nets that the router's
+markers name once a retry of them leaves as many markers as it found, and
+does not retry that set of nets again in the stage (route-26's record:
+six retries of the same 7 nets, each ending with 6 markers or more).

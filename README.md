@@ -33,11 +33,13 @@ in its global-route stage with two GCells of overflow (grt-2): its global
 placement had diverged and stopped at 19.6% density overflow instead of
 10%, and the clumps that it left filled the central channel (place-7).
 Since 335d197 the placement stage finishes at 10%. route-26, the second
-layout of this RTL, then routed without overflow and went through its
-detailed route, post-route and clock trim stages with no router marker
-left, and its slew stage left 9; it had written its final database, but
-not its views, when this table was written, so neither revision of the
-current RTL has views or a sign-off run yet. The layout figures below marked route-26 are
+layout of this RTL, wrote its final database with 9 router markers left by
+its slew stage, and its build folder was lost before its views were made.
+route-27 rebuilds that layout from the committed files, with the slew
+stage's marker retries of 99a1be6; it repeated route-26's figures to the
+digit through its antenna stage and was in its post-route stage when this
+table was written. So neither revision of the current RTL has views or a
+sign-off run yet. The layout figures below marked route-27 are
 of the current RTL. The others are those of route-23 and eco-6, which ran
 the RTL before 711d9b7, and hold for that RTL only. The function figures
 marked 711d9b7 (bench, mutants, coverage) are of the current RTL.
@@ -71,13 +73,13 @@ Base revision, 86 MHz:
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | bench-4 (711d9b7) |
 | input-to-output latency | at most 17,260 cycles | 5,758 cycles | bench-4 (711d9b7) |
-| placed instances | 29,290 planned (measured, route-5) | 28,734 after placement with `PYRAMID_LEVELS = 3` (29,375 before 711d9b7, route-16) | route-26 (711d9b7, placement of 335d197) |
+| placed instances | 29,290 planned (measured, route-5) | 28,734 after placement with `PYRAMID_LEVELS = 3` (29,375 before 711d9b7, route-16) | route-27 (711d9b7, flow of 99a1be6) |
 | die area (goal) | at most 3,630,000 um2 | 4,012,100 um2; three floorplans of the 44% outline overflow global route, the best by 26,122 edges (miss) | outline-1 to outline-3 |
 | starting utilization outside macros and halos | 44% | 28.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-16 |
 | mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | mutants-5 (711d9b7) |
 | coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | coverage-3 (711d9b7) |
-| global route overflow | none | 0 (route-16 before 711d9b7: 0) | route-26 |
-| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.144 ns at ss (+0.923 at 11.627 ns), left to the post-route repair; before 711d9b7 -1.318 ns (route-16), and -0.224 ns after the post-route repair on the extraction (route-17) | route-26, route-16, route-17 |
+| global route overflow | none | 0 (route-16 before 711d9b7: 0) | route-27 |
+| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.144 ns at ss (+0.923 at 11.627 ns), left to the post-route repair; before 711d9b7 -1.318 ns (route-16), and -0.224 ns after the post-route repair on the extraction (route-17) | route-27, route-16, route-17 |
 | detailed route | no violation | 19 router markers after the route and antenna stages, 1 after the post-route stage, 0 after the clock trim stage, 1 after the slew stage's antenna rounds; 0 in sign-off | route-17, route-19, route-23, signoff-15 |
 | sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open: electrical, goals (signoff-14 renewed the record) | signoff-15 |
 | setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.600, tt +4.344, ff +4.577 ns; shift: ss +8.035, tt +9.480, ff +10.050 ns; TNS 0 | signoff-15 |
@@ -230,28 +232,32 @@ core of 2,519.9 x 1,574.9 um.
   The speed of this machine varies. This is a miss.
 - The bench runs `PYRAMID_LEVELS = 3` only; the stream-error cases of
   bench-4 were not run at two levels.
-- route-26, the layout of 711d9b7, had written its final database when
-  this list was written; its views, timing models, ECO rounds and both
-  sign-off runs remain to be made, and the README, the integration
-  manual and `handoff/` still give route-23's and eco-6's. Its detailed
-  route left 108 router markers and its antenna stage 65, more than
-  route-16's 57 and 19, in two spots: the north-east corner of SRAM P4,
-  where the channel between SRAMs P4 and P6 opens into the central
-  channel, at about (1,970, 706) um, and the mouth of the channel between
-  SRAMs A and B at about (495, 880) um. The post-route stage left 21 at
-  the south-west corner of SRAM A, which the clock trim stage cleared.
+- route-27, the layout of 711d9b7, was in its post-route stage when this
+  list was written; its slew stage, final database, views, timing models,
+  ECO rounds and both sign-off runs remain to be made, and the README, the
+  integration manual and `handoff/` still give route-23's and eco-6's.
+  Its detailed route left 108 router markers and its antenna stage 65, as
+  route-26's did, more than route-16's 57 and 19, in two spots: the
+  north-east corner of SRAM P4, where the channel between SRAMs P4 and P6
+  opens into the central channel, at about (1,970, 706) um, and the mouth
+  of the channel between SRAMs A and B at about (495, 880) um. route-26's
+  post-route stage left 21 at the south-west corner of SRAM A, which its
+  clock trim stage cleared.
 - route-26's slew stage took 185 nets in its one round (route-23's took
   76), the worst at 1.20 ns on the stage's input extraction, and ran 5 h
-  40 min. Each of its reroutes of the 7 nets that its last 6 router
-  markers name ended with the same 6 markers, after 25 to 55 minutes
-  each, except the last, which ended with 9; the stage left those 9
-  router markers and no antenna violation.
+  40 min. Each of its six reroutes of the 7 nets that its last 6 router
+  markers named took 25 to 55 minutes and ended with 6 markers or more;
+  the stage left 9 router markers and no antenna violation. Since 99a1be6
+  the stage stops retrying a set of nets once a retry of them leaves as
+  many markers as it found. route-27's slew stage is the first to run
+  that rule, and its figures are not known yet.
 - The post-route stage of route-26 took 4 h 42 min on 14 threads. Each of
   its three reroutes (after the repairs and after each antenna round)
   starts again from the router's first pass, and their last passes spend
   their time in a few routing windows at the marker spots; the second
   antenna round's reroute kept the same 21 markers through its last 26
-  passes.
+  passes. route-27's post-route stage runs the same commands on the same
+  database.
 - Placement now takes about 43 minutes at four threads (15 before
   335d197): the placer's timing-driven repairs are undone, and
   repair_design then buffers the whole netlist (place-7).
