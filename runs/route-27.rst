@@ -39,7 +39,8 @@ detailed route          14 passes in 52 minutes, 108 router markers and 243
 antenna stage           one round, 482 diodes; 65 router markers and 10
                         antenna nets left; 25 minutes
 post-route stage        started 16:58 UTC; not ended when this record was
-                        written
+                        written (in its first antenna round's reroute at
+                        20:15)
 ======================  =====================================================
 
 Every figure above is route-26's, to the digit, and so are the router's
@@ -48,7 +49,17 @@ marker counts pass by pass:
 - detailed route: 36,408, 22,160, 20,918, 7,221, 2,603, 1,347, 972, 663,
   558, 511, 246, 138, 111, 108;
 - antenna stage: 7,480, 1,617, 1,238, 481, 300, 185, 163, 155, 152, 146,
-  124, 85, 65, 65.
+  124, 85, 65, 65;
+- post-route stage, so far (log, 14 threads): the one hold repair table
+  of its first repair pass, WNS +0.038 ns before and +0.050 ns after (the
+  worst endpoint before, ``sram_c_rdata1[0]$_DFF_P_/SCD``, a scan input
+  pin), and setup WNS -0.393 ns at 10.56 ns after its first pass (log); its
+  reroute of the changed nets, 31 passes in 103 minutes: 24,641, 11,135,
+  9,661, 6,213, 4,286, 3,191, 2,601, 2,146, 1,764, 1,376, 707, 521, 478,
+  300, 243, 224, 222, 725, 114, 98, 94, 94, 32, 32, 32, 32, 32, 14, 14, 12,
+  12; the first 30 passes of its first antenna round's reroute: 3,833,
+  1,425, 1,166, 719, 645, 554, 468, 440, 414, 344, 293, 229, 186, 185, 184,
+  184, 178, 727, 206, 98, 77, 55, 40, 40, 40, 40, 39, 38, 38, 21.
 
 So the flow repeats route-26 from the committed files, from synthesis on,
 at these thread counts. route-26's placement, scan and clock-tree

@@ -36,9 +36,9 @@ Since 335d197 the placement stage finishes at 10%. route-26, the second
 layout of this RTL, wrote its final database with 9 router markers left by
 its slew stage, and its build folder was lost before its views were made.
 route-27 rebuilds that layout from the committed files, with the slew
-stage's marker retries of 99a1be6; it repeated route-26's figures to the
-digit through its antenna stage and was in its post-route stage when this
-table was written. So neither revision of the current RTL has views or a
+stage's marker retries of 99a1be6. It repeated route-26's figures to the
+digit through its antenna stage and through the first part of its
+post-route stage, which it was in when this table was written. So neither revision of the current RTL has views or a
 sign-off run yet. The layout figures below marked route-27 are
 of the current RTL. The others are those of route-23 and eco-6, which ran
 the RTL before 711d9b7, and hold for that RTL only. The function figures
