@@ -90,7 +90,7 @@ grt-2          711d9b7+  global route (stop)  -                    -      -     
 route-25       e7e293f   global route (stop)  +0.124 at 10.56 ns   0      +0.051  115       -      257,936 um2
 place-7        e7e293f+  first global route   -0.061 at 10.56 ns   -0.06  +0.045  0         -      263,455 um2
 route-26       6a1dd30   final database       -0.244 at 10.56 ns   -      +0.054  0         9      305,274 um2
-route-27       99a1be6   antenna stage        -0.144 at 10.56 ns   -1.06  -0.006  0         65     263,455 um2
+route-27       99a1be6   clock trim           -0.244 at 10.56 ns   -      +0.053  0         0      263,455 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -291,7 +291,8 @@ markers that the slew stage left, and its cell area that of the final
 stage. Its build folder was lost before its views were made.
 
 route-27 runs the flow from synthesis in an empty folder, on a0df741 up to
-the antenna stage and on 99a1be6 after it. It was in its post-route stage
-when its row was written: its WNS, TNS, hold and overflow are those of the
-global-route stage, its DRC figure the router's markers after the antenna
+the antenna stage and on 99a1be6 after it. It was in its slew stage when
+its row was written: its WNS and hold are those of the clock trim stage on
+the extraction (hold at ff), its overflow that of the global-route stage's
+second route, its DRC figure the router's markers after the clock trim
 stage, and its cell area that of placement.

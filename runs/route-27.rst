@@ -38,9 +38,20 @@ detailed route          14 passes in 52 minutes, 108 router markers and 243
                         antenna nets left
 antenna stage           one round, 482 diodes; 65 router markers and 10
                         antenna nets left; 25 minutes
-post-route stage        started 16:58 UTC; not ended when this record was
-                        written (in its first antenna round's reroute at
-                        20:15)
+post-route stage        setup WNS -0.633 ns at 10.56 ns before its repairs
+                        and -0.331 ns after its five passes, hold +0.024 ns
+                        before and +0.050 ns after; shift mode +7.902 ns;
+                        136 cells added, 218 resized, 139 moved, 761 nets
+                        rerouted; 0 antenna violations after two antenna
+                        rounds; 21 router markers left; 3 h 42 min (16:58
+                        to 20:40 UTC) on 14 threads
+clock trim stage        latest pix_clk sink 3.669 ns before and 3.585 ns
+                        after at ss; 10 clock delay buffers removed, 3
+                        branches reparented; setup WNS -0.244 ns at
+                        10.56 ns; hold +0.160 / +0.105 / +0.053 ns at ss /
+                        tt / ff; 12 nets rerouted, 0 router markers; 3
+                        minutes
+slew stage              started 20:43 UTC on 99a1be6
 ======================  =====================================================
 
 Every figure above is route-26's, to the digit, and so are the router's
@@ -50,16 +61,19 @@ marker counts pass by pass:
   558, 511, 246, 138, 111, 108;
 - antenna stage: 7,480, 1,617, 1,238, 481, 300, 185, 163, 155, 152, 146,
   124, 85, 65, 65;
-- post-route stage, so far (log, 14 threads): the one hold repair table
+- post-route stage (log, 14 threads): the one hold repair table
   of its first repair pass, WNS +0.038 ns before and +0.050 ns after (the
   worst endpoint before, ``sram_c_rdata1[0]$_DFF_P_/SCD``, a scan input
   pin), and setup WNS -0.393 ns at 10.56 ns after its first pass (log); its
   reroute of the changed nets, 31 passes in 103 minutes: 24,641, 11,135,
   9,661, 6,213, 4,286, 3,191, 2,601, 2,146, 1,764, 1,376, 707, 521, 478,
   300, 243, 224, 222, 725, 114, 98, 94, 94, 32, 32, 32, 32, 32, 14, 14, 12,
-  12; the first 30 passes of its first antenna round's reroute: 3,833,
+  12; the passes of its first antenna round's reroute: 3,833,
   1,425, 1,166, 719, 645, 554, 468, 440, 414, 344, 293, 229, 186, 185, 184,
-  184, 178, 727, 206, 98, 77, 55, 40, 40, 40, 40, 39, 38, 38, 21.
+  184, 178, 727, 206, 98, 77, 55, 40, 40, 40, 40, 39, 38, 38, 21 (and
+  21 after its last pass); its second antenna round's reroute: 495, 128,
+  82, 46, 46, and then 21 in each of the last 18 passes, where route-26's
+  record gives 26 such passes, with the same stage report.
 
 So the flow repeats route-26 from the committed files, from synthesis on,
 at these thread counts. route-26's placement, scan and clock-tree

@@ -37,8 +37,8 @@ layout of this RTL, wrote its final database with 9 router markers left by
 its slew stage, and its build folder was lost before its views were made.
 route-27 rebuilds that layout from the committed files, with the slew
 stage's marker retries of 99a1be6. It repeated route-26's figures to the
-digit through its antenna stage and through the first part of its
-post-route stage, which it was in when this table was written. So neither revision of the current RTL has views or a
+digit through its clock trim stage, and was in its slew stage when this
+table was written. So neither revision of the current RTL has views or a
 sign-off run yet. The layout figures below marked route-27 are
 of the current RTL. The others are those of route-23 and eco-6, which ran
 the RTL before 711d9b7, and hold for that RTL only. The function figures
@@ -232,8 +232,8 @@ core of 2,519.9 x 1,574.9 um.
   The speed of this machine varies. This is a miss.
 - The bench runs `PYRAMID_LEVELS = 3` only; the stream-error cases of
   bench-4 were not run at two levels.
-- route-27, the layout of 711d9b7, was in its post-route stage when this
-  list was written; its slew stage, final database, views, timing models,
+- route-27, the layout of 711d9b7, was in its slew stage when this
+  list was written; the rest of that stage, its final database, views, timing models,
   ECO rounds and both sign-off runs remain to be made, and the README, the
   integration manual and `handoff/` still give route-23's and eco-6's.
   Its detailed route left 108 router markers and its antenna stage 65, as
@@ -256,8 +256,7 @@ core of 2,519.9 x 1,574.9 um.
   starts again from the router's first pass, and their last passes spend
   their time in a few routing windows at the marker spots; the second
   antenna round's reroute kept the same 21 markers through its last 26
-  passes. route-27's post-route stage runs the same commands on the same
-  database.
+  passes. route-27's post-route stage gave the same report in 3 h 42 min.
 - Placement now takes about 43 minutes at four threads (15 before
   335d197): the placer's timing-driven repairs are undone, and
   repair_design then buffers the whole netlist (place-7).
