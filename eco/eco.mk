@@ -24,7 +24,10 @@ $(ECO_FINAL).gds: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).gds)
 # Each round extracts its input at every corner and repairs it at the ECO's
 # period. Its stamp holds the input database, so a round reruns whenever an
 # earlier one changed its output. A round that stops with status 3 has
-# named nets without router access (eco/eco.tcl) and runs again.
+# named nets without router access (eco/eco.tcl) and runs again. A round
+# that changes nothing copies its input with the input's date, so its
+# database is touched, or make would count it older than its stamp and run
+# the round again.
 define eco_round
 $(ECO_DIR)/round$(1).hash: $(ECO_INPUT_$(1)) FORCE
 	@$$(STAMP) $$@ $(ECO_INPUT_$(1)) eco/round$(1).tcl eco/round1.tcl eco/eco.tcl flow/repair_extracted.tcl flow/pin_patch.tcl flow/clock_guides.tcl flow/extract.tcl \
@@ -45,6 +48,7 @@ $(ECO_DIR)/round$(1).odb: $(ECO_DIR)/round$(1).hash
 	    [ $$$$status -eq 3 ] || break; \
 	done; \
 	[ $$$$status -eq 0 ] || { tail -20 $$(ECO_LOGS)/round$(1)_$$$$attempt.log; exit 1; }
+	@touch $$@
 	@cat $(ECO_DIR)/reports/round$(1).txt
 
 $(ECO_DIR)/round$(1).gds: $(ECO_DIR)/round$(1).odb
