@@ -199,14 +199,20 @@ case showed after the layout; each case fails on the RTL before its fix.
        parasitics, gave +8.06 ns. signoff-5, on route-14's final database
        with both, gives shift-mode setup slack of +7.988, +9.464 and
        +10.052 ns at ss, tt and ff. The sign-off reads each mode in a
-       session of its own. The flow and the shift view read the shift
-       file over the functional one until 711d9b7, which kept ``scan_en``
-       at 0: on route-25's clock-tree database the timer finds no path from
-       ``scan_en`` in that read order, and with the case value removed the
-       same paths as with the shift file alone, setup +21.48 ns and hold
-       +0.78 ns at the worst corner with placement parasitics (shift-1).
-       The view check fails on the view written in the old order
-       (shift-1).
+       session of its own. On route-25's clock-tree database the timer
+       finds, with the case value removed, the same paths as with the
+       shift file alone, setup +21.48 ns and hold +0.78 ns at the worst
+       corner with placement parasitics, and none from ``scan_en`` with
+       it kept (shift-1). The view check fails on a view written with the
+       case value (shift-1). On route-27, the first layout whose flow
+       times ``scan_en``, the post-route stage's shift-mode hold repair
+       read +0.038 ns before it, at a scan input pin, and +0.050 ns after,
+       with shift-mode setup at +7.902 ns on the extraction. signoff-19
+       gives shift-mode setup slack of +7.937, +9.386 and +9.993 ns and
+       hold slack of +0.334, +0.124 and +0.056 ns at ss, tt and ff, and
+       the paths from ``scan_en`` meet setup by +20.71 ns at ss and hold
+       by +0.77 ns at ff on the final database with the shift view
+       (route-27).
    * - DR17
      - The own clock check took insertion delay from the root buffer's
        input, which left out the wire from the ``pix_clk`` pin to the root.

@@ -90,7 +90,12 @@ grt-2          711d9b7+  global route (stop)  -                    -      -     
 route-25       e7e293f   global route (stop)  +0.124 at 10.56 ns   0      +0.051  115       -      257,936 um2
 place-7        e7e293f+  first global route   -0.061 at 10.56 ns   -0.06  +0.045  0         -      263,455 um2
 route-26       6a1dd30   final database       -0.244 at 10.56 ns   -      +0.054  0         9      305,274 um2
-route-27       99a1be6   clock trim           -0.244 at 10.56 ns   -      +0.053  0         0      263,455 um2
+route-27       606295b   GDS and views        -0.244 at 10.56 ns   -      +0.054  0         6      305,274 um2
+signoff-18     606295b   sign-off (no cases)  +0.894 at 11.627 ns  0      +0.056  -         0      316,112 um2
+signoff-19     606295b   sign-off (record)    +0.894 at 11.627 ns  0      +0.056  -         0      316,112 um2
+eco-7          606295b   ECO rounds 1 and 2   +0.378 at 11.111 ns  0      +0.043  -         0      -
+signoff-20     606295b   ECO sign-off (rec.)  +0.378 at 11.111 ns  0      +0.056  -         0      316,217 um2
+signoff-21     b647b20   sign-off             +0.894 at 11.627 ns  0      +0.056  -         0      316,112 um2
 =============  ========  ===================  ===================  =====  ======  ========  =====  ===========
 
 place-2 ran on ef715e1 with an uncommitted change to the upsampler's byte
@@ -124,7 +129,9 @@ Records: `bench-1 <bench-1.rst>`_, `bench-2 <bench-2.rst>`_,
 `signoff-16 and signoff-17 <signoff-16.rst>`_, `release-4 <release-4.rst>`_,
 `route-24 <route-24.rst>`_, `bench-4, mutants-5 and coverage-3 <bench-4.rst>`_,
 `shift-1 <shift-1.rst>`_, `grt-2 <grt-2.rst>`_, `route-25 <route-25.rst>`_, `place-7 <place-7.rst>`_, `route-26 <route-26.rst>`_,
-`route-27 <route-27.rst>`_.
+`route-27 <route-27.rst>`_,
+`signoff-18, signoff-19 and signoff-21 <signoff-18.rst>`_, `eco-7 <eco-7.rst>`_,
+`signoff-20 <signoff-20.rst>`_.
 
 route-2 ran the frozen RTL of e9aecac with the flow scripts of the commits
 named in its record. Its WNS, TNS and hold are those after global route, on
@@ -290,9 +297,17 @@ of the global-route stage's second route, its DRC figure the router's
 markers that the slew stage left, and its cell area that of the final
 stage. Its build folder was lost before its views were made.
 
-route-27 runs the flow from synthesis in an empty folder, on a0df741 up to
-the antenna stage and on 99a1be6 after it. It was in its slew stage when
-its row was written: its WNS and hold are those of the clock trim stage on
-the extraction (hold at ff), its overflow that of the global-route stage's
-second route, its DRC figure the router's markers after the clock trim
-stage, and its cell area that of placement.
+route-27 ran the flow from synthesis in an empty folder: on a0df741 up to
+the antenna stage, on 99a1be6 from the post-route to the slew stage, and
+on 606295b for the final stage, GDS and views. Its WNS and hold are those
+of the slew stage after its repairs and before its reroute, on the stage's
+input extraction (hold at ff), its overflow that of the global-route
+stage's second route, its DRC figure the router's markers that the slew
+stage left, and its cell area that of the final stage.
+
+signoff-18, signoff-19 and signoff-21 are sign-off runs on route-27's final
+database: WNS the setup slack at ss, hold the worst at any corner (ff), DRC
+the kit deck's count, cell area the sign-off's. signoff-18 ran without the
+test cases. eco-7's WNS and hold are those of round 1's input at 11.111
+ns on its extraction (hold at ff). signoff-20 is the sign-off run on
+eco-7's final database, with its figures taken as signoff-19's.

@@ -13,118 +13,98 @@ The block is one flat hard macro, `nolana_vnf`, in sky130hd with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` SRAMs, timed at 86 MHz for the base
 revision and 90 MHz for the later ECO revision.
 
-![final layout, registers coloured by unit](runs/route-23.png)
+![final layout, registers coloured by unit](runs/route-27.png)
 
-The picture is the final database of run route-23, which ran the RTL before
-commit 711d9b7: SRAMs in grey, the pixel pipeline in the central channel,
-the north vertical channels kept free for the SRAM pins and the register
-port, registers coloured by unit (pyramid blue, upsampler teal, block units
-orange, decimator yellow, video input green, register side red).
+The picture is the final database of run route-27: SRAMs in grey, the
+pixel pipeline in the central channel, the north vertical channels kept
+free for the SRAM pins and the register port, registers coloured by unit
+(pyramid blue, upsampler teal, block units orange, decimator yellow, video
+input green, register side red).
 
 ## Targets and results
 
-Commit 711d9b7 changed the RTL: the blanking rule's 21 line periods now
-count from the start of the last line even when a TVALID gap makes that
-line overrun its period, and an abort in the cycle of a start of frame
-clears the map-valid flag (design review DR21 and DR22, bench-4). The same
-commit makes the flow's shift-mode steps and the shift SDC view time
-`scan_en` (DR16, shift-1). The first layout of this RTL, route-25, stopped
-in its global-route stage with two GCells of overflow (grt-2): its global
-placement had diverged and stopped at 19.6% density overflow instead of
-10%, and the clumps that it left filled the central channel (place-7).
-Since 335d197 the placement stage finishes at 10%. route-26, the second
-layout of this RTL, wrote its final database with 9 router markers left by
-its slew stage, and its build folder was lost before its views were made.
-route-27 rebuilds that layout from the committed files, with the slew
-stage's marker retries of 99a1be6. It repeated route-26's figures to the
-digit through its clock trim stage, and was in its slew stage when this
-table was written. So neither revision of the current RTL has views or a
-sign-off run yet. The layout figures below marked route-27 are
-of the current RTL. The others are those of route-23 and eco-6, which ran
-the RTL before 711d9b7, and hold for that RTL only. The function figures
-marked 711d9b7 (bench, mutants, coverage) are of the current RTL.
+The layout of the current RTL is route-27 (flow of 99a1be6, views of
+606295b), and its ECO revision is eco-7, two rounds on route-27's final
+database. route-27 carries the two stream-error mends of 711d9b7 (design
+review DR21 and DR22, bench-4), and its flow's shift-mode steps and shift
+view time `scan_en` (DR16). Neither revision is signed off, and release
+1.0 is not made.
 
-On the RTL before 711d9b7, neither revision is signed off, and release 1.0
-is not made: `signoff run --release` (release-4, commit c61a577) ends in SIGNOFF FAIL on both, with
-29 checks passed on the base and 31 on the ECO revision. The base fails its
-slew check and the die-area goal; the ECO revision fails only the die-area
-goal.
-
-- Base, 86 MHz: route-23 (flow of 571dc81: route-19's clock trim database
-  through the slew stage), sign-off run signoff-15. Setup, hold, routing,
-  DRC, LVS, antennas, equivalence, power and IR pass, and so do the own
-  checks (clock insertion delay and skew at every corner, scan shift,
-  four-state reset, latency, utilization). Open under pending rows: slew
-  (11 pins at ss on 4 nets, none at tt or ff) and the die-area goal.
-- ECO revision, 90 MHz: eco-6, two rounds on route-23 (ECO scripts of
-  571dc81), sign-off run signoff-17. Setup at 11.111 ns, hold, slew at
-  every corner, equivalence with the frozen netlist, the frozen check, the
-  clock check, routing, DRC, LVS and antennas pass with 13 changed
-  instances. Open under its pending row: the die-area goal.
-
-Since signoff-6 the post-route stage and the ECO round judge their repairs
-on the extraction, read again after each pass, in place of the resizer's
-placement estimate for the nets they change, which had hidden 0.6 ns of
-delay on signoff-6's failing path (c11b9b7, route-17).
+- Base, 86 MHz: sign-off run signoff-19 ends in SIGNOFF FAIL with 26 checks
+  passed. It fails the clock check: the clock slew at tt is 151.3 ps
+  against 150 ps on the 8 flops behind one clock gate. Open under pending
+  rows: slew (65 pins at ss, none at tt or ff) and the die-area goal. Setup,
+  hold, routing, DRC, LVS, antennas, equivalence, gate-level simulation,
+  power and IR pass. The own clock check fails at ss, with a skew of
+  0.739 ns against 0.6 ns; scan shift, four-state reset, latency and
+  utilization pass.
+- ECO revision, 90 MHz: eco-7, sign-off run signoff-20, ends in SIGNOFF
+  FAIL with 27 checks passed. It fails the clock check, with the base's
+  clock tree and its 151.3 ps at tt, and the slew check: 63 pins over at
+  ss, 46 of them on the two nets that the base leaves over and the ECO
+  rounds do not repair. Open under its pending row: the die-area goal.
+  Setup at 11.111 ns, hold, equivalence with the frozen netlist, the
+  frozen check, routing, DRC, LVS and antennas pass with 10 changed
+  instances. The own clock check fails the skew at ss, as the base's does.
 
 Base revision, 86 MHz:
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | bench-4 (711d9b7) |
-| input-to-output latency | at most 17,260 cycles | 5,758 cycles | bench-4 (711d9b7) |
-| placed instances | 29,290 planned (measured, route-5) | 28,734 after placement with `PYRAMID_LEVELS = 3` (29,375 before 711d9b7, route-16) | route-27 (711d9b7, flow of 99a1be6) |
+| throughput | 1 pixel per cycle | 1.000 (`bench_pixels_per_cycle`) | signoff-19 |
+| input-to-output latency | at most 17,260 cycles | 5,758 cycles | signoff-19 |
+| placed instances | 29,290 planned (measured, route-5) | 28,734 after placement with `PYRAMID_LEVELS = 3` | route-27 |
 | die area (goal) | at most 3,630,000 um2 | 4,012,100 um2; three floorplans of the 44% outline overflow global route, the best by 26,122 edges (miss) | outline-1 to outline-3 |
-| starting utilization outside macros and halos | 44% | 28.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-16 |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | mutants-5 (711d9b7) |
+| starting utilization outside macros and halos | 44% | 29.3% on the 2,519.9 x 1,574.9 um core (miss, as the die area) | route-27 (`make own-utilization`) |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 95% | signoff-19 |
 | coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | coverage-3 (711d9b7) |
-| global route overflow | none | 0 (route-16 before 711d9b7: 0) | route-27 |
-| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.144 ns at ss (+0.923 at 11.627 ns), left to the post-route repair; before 711d9b7 -1.318 ns (route-16), and -0.224 ns after the post-route repair on the extraction (route-17) | route-27, route-16, route-17 |
-| detailed route | no violation | 19 router markers after the route and antenna stages, 1 after the post-route stage, 0 after the clock trim stage, 1 after the slew stage's antenna rounds; 0 in sign-off | route-17, route-19, route-23, signoff-15 |
-| sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; open: electrical, goals (signoff-14 renewed the record) | signoff-15 |
-| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.600, tt +4.344, ff +4.577 ns; shift: ss +8.035, tt +9.480, ff +10.050 ns; TNS 0 | signoff-15 |
-| hold after extraction | WNS at least 0 | func and shift: ss +0.366, tt +0.132, ff +0.057 ns; TNS 0 | signoff-15 |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; failed electrical and goals (open under pending rows) | release-4 |
-| DRC | clean | 0 | signoff-15 |
-| LVS | clean | clean | signoff-15 |
-| antennas | clean | 0 nets over the ratio | signoff-15 |
-| slew | at most 0.75 ns | 11 pins over at ss on 4 nets (worst 0.860 ns; route-21: 127 on 14 nets), none at tt or ff; no capacitance miss (miss) | signoff-15 |
-| clock slew at tt | at most 150 ps | 142.7 ps | signoff-15 |
-| pix_clk port skew | at most 0.5 ns | ss 0.215, tt 0.090, ff 0.058 ns | signoff-15 |
-| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.426 / 0.508, tt 1.876 / 0.262, ff 1.208 / 0.168 ns (route-17: ss 3.599, a miss) | route-23 (`make clock-check` on the views' SPEF) |
-| static IR drop | 3% per rail | VPWR 0.063%, VGND 0.066% with ideal supplies on the met5 pins | signoff-15 |
-| scan shift through every chain | all chains pass | 8 chains, 4,229 flops, pass on the final netlist | route-23 |
-| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-23 |
+| global route overflow | none | 0 | route-27 |
+| setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.144 ns at ss (+0.923 at 11.627 ns), left to the post-route repair, which ends at -0.331 ns on the extraction; -0.244 ns after the clock trim stage | route-27 |
+| detailed route | no violation | 108 router markers after the route stage, 65 after the antenna stage, 21 after the post-route stage, 0 after the clock trim stage, 6 after the slew stage; 0 routing and DRC violations in sign-off | route-27, signoff-19 |
+| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: clocks; open: electrical, goals | signoff-19 |
+| setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.894, tt +4.444, ff +4.650 ns; shift: ss +7.937, tt +9.386, ff +9.993 ns; TNS 0 | signoff-19 |
+| hold after extraction | WNS at least 0 | func: ss +0.180, tt +0.116, ff +0.056 ns; shift: ss +0.334, tt +0.124, ff +0.056 ns; TNS 0 | signoff-19 |
+| release bars (`--release`) | SIGNOFF PASS | not run on route-27 and eco-7 | - |
+| DRC | clean | 0 | signoff-19 |
+| LVS | clean | clean | signoff-19 |
+| antennas | clean | 0 nets over the ratio | signoff-19 |
+| slew | at most 0.75 ns | 65 pins over at ss (worst 1.113 ns), none at tt or ff; no capacitance miss (miss) | signoff-19 |
+| clock slew at tt | at most 150 ps | 151.3 ps at the 8 flops of clock gate `_44420__copy_5` (miss) | signoff-19 |
+| pix_clk port skew | at most 0.5 ns | 0.186 ns at the worst corner | signoff-19 |
+| pix_clk insertion delay and skew from the pin, own check | 3.5 ns, 0.6 ns at every corner | ss 3.404 / 0.739 (skew miss), tt 1.859 / 0.379, ff 1.195 / 0.236 ns | route-27 (`make clock-check` on the views' SPEF) |
+| static IR drop | 3% per rail | 1.17 mV (0.065%) at the worst rail, with ideal supplies on the met5 pins | signoff-19 |
+| scan shift through every chain | all chains pass | 8 chains, 4,249 flops, pass on the final netlist | route-27 |
+| four-state reset simulation | no unknown output after reset | RTL and final netlist pass | route-27 |
 
-ECO revision, 90 MHz (run eco-6, two rounds on route-23's final database,
-the base's best routed database; sign-off run signoff-17). route-23 already
-meets 11.111 ns at every corner (round 1's input, and signoff-15 at tt and
-ff).
+ECO revision, 90 MHz (run eco-7, two rounds on route-27's final database;
+sign-off run signoff-20). route-27 already meets 11.111 ns in both modes on
+the rounds' extraction.
 
 | round | cells added / resized / moved | setup WNS / TNS at ss, 11.111 ns | hold WNS ss / tt / ff | insertion delay / skew, own check | equivalence |
 |---|---|---|---|---|---|
-| input (route-23) | - | +0.088 / 0 ns | +0.369 / +0.133 / +0.058 ns | ss 3.426 / 0.508, tt 1.876 / 0.262, ff 1.208 / 0.168 ns | - |
-| 1 | 0 / 9 / 4 | +0.139 / 0 ns after its reroute (1 router marker) | +0.369 / +0.133 / +0.058 ns | - | - |
-| 2 | 0 / 0 / 0, and the 2 nets of round 1's marker rerouted | +0.139 / 0 ns (signoff-17) | +0.366 / +0.132 / +0.057 ns (signoff-17) | ss 3.425 / 0.508, tt 1.875 / 0.262, ff 1.207 / 0.168 ns | proven (signoff-17) |
+| input (route-27) | - | +0.378 / 0 ns | +0.180 / +0.101 / +0.043 ns | ss 3.404 / 0.739, tt 1.859 / 0.379, ff 1.195 / 0.236 ns | - |
+| 1 | 5 / 4 / 2 (one of the 5 a diode) | +0.378 / 0 ns on round 2's extraction (0 router markers) | +0.180 / +0.100 / +0.043 ns | - | - |
+| 2 | 0 / 0 / 0 (nothing to repair) | +0.378 / 0 ns (signoff-20) | +0.180 / +0.117 / +0.056 ns (signoff-20) | ss 3.401 / 0.736, tt 1.857 / 0.377, ff 1.193 / 0.235 ns | proven (signoff-20) |
 
 | target | limit | result | run |
 |---|---|---|---|
-| rounds | at most 3 | 2 | eco-6 |
-| instances added, resized or moved | at most 1,500 | 13 in the rounds' reports and by the sign-off's count (`eco_cells_changed`) | eco-6, signoff-17 |
-| setup after extraction, 11.111 ns | WNS at least 0 in both modes at every corner | func: ss +0.139, tt +4.344, ff +4.577 ns; shift: ss +8.035, tt +9.480, ff +10.050 ns; TNS 0 | signoff-17 |
-| hold after extraction | WNS at least 0 | func and shift: ss +0.366, tt +0.132, ff +0.057 ns | signoff-17 |
-| equivalence with the frozen netlist | proven | 45 of 45 outputs, 4,229 of 4,229 registers (scan_en and test_mode at 0) | signoff-17 |
-| routing, DRC, LVS, antennas | clean | 0 shorts and opens, 0 DRC (236 deck rules), LVS clean, 0 antenna nets | signoff-17 |
-| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-6 |
-| pix_clk insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | ss 3.425 / 0.508, tt 1.875 / 0.262, ff 1.207 / 0.168 ns | eco-6 (`make eco-clock-check`) |
-| slew | at most 0.75 ns | 0 pins over at every corner, worst 0.372 ns at ss (eco-5: 81 at ss and 6 at tt) | signoff-17 |
-| power, IR drop at 11.111 ns | 3% per rail | 134.2 mW; VPWR 0.066%, VGND 0.069% | signoff-17 |
-| sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 31 checks passed; goals open under its pending row (signoff-16 renewed the record) | signoff-17 |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL, 31 checks passed; failed goals (open under its pending row) | release-4 |
+| rounds | at most 3 | 2 | eco-7 |
+| instances added, resized or moved | at most 1,500 | 10 by the sign-off's count (`eco_cells_changed`); 11 in the rounds' reports, which count a diode | eco-7, signoff-20 |
+| setup after extraction, 11.111 ns | WNS at least 0 in both modes at every corner | func: ss +0.378, tt +4.444, ff +4.650 ns; shift: ss +7.935, tt +9.384, ff +9.992 ns; TNS 0 | signoff-20 |
+| hold after extraction | WNS at least 0 | func: ss +0.180, tt +0.117, ff +0.056 ns; shift: ss +0.334, tt +0.124, ff +0.056 ns | signoff-20 |
+| equivalence with the frozen netlist | proven | 45 of 45 outputs, 4,249 of 4,249 registers (scan_en and test_mode at 0) | signoff-20 |
+| routing, DRC, LVS, antennas | clean | 0 routing violations, 0 DRC, LVS clean, 0 antenna nets | signoff-20 |
+| frozen flops, SRAMs, supply grid, clock tree, own check | unchanged | pass; fails on a copy with one flop moved | eco-7 |
+| pix_clk insertion delay and skew, own check | 3.5 ns, 0.6 ns at every corner | ss 3.401 / 0.736 (skew miss), tt 1.857 / 0.377, ff 1.193 / 0.235 ns | eco-7 (`make eco-clock-check`) |
+| clock slew at tt | at most 150 ps | 151.3 ps, the base's tree (miss) | signoff-20 |
+| slew | at most 0.75 ns | 63 pins over at ss (worst 0.965 ns at the input buffer of SRAM P0's `din0[3]`), none at tt or ff (miss) | signoff-20 |
+| power, IR drop at 11.111 ns | 3% per rail | 134.6 mW; 1.23 mV (0.068%) at the worst rail | signoff-20 |
+| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; failed: clocks, electrical; open: goals (pending row) | signoff-20 |
+| release bars (`--release`) | SIGNOFF PASS | not run on eco-7 | - |
 
 The runs are recorded in [runs/](runs/index.rst). The figures that the
 sign-off's record check compares are in `runs/signoff.csv`, written by
-signoff-14 for the base and signoff-16 for the ECO revision. Every figure
+signoff-19 for the base and signoff-20 for the ECO revision. Every figure
 comes from the run named beside it.
 
 ## Using it
@@ -191,34 +171,35 @@ core of 2,519.9 x 1,574.9 um.
 
 ## Open items
 
-- Slew (signoff-15): 11 pins over 0.75 ns at ss on 4 nets, none at tt or
-  ff, the worst 0.860 ns. The slew stage (route-23) takes the nets within
-  5% of the limit, moves their met1 and met2 runs to met3 and met4, again
-  after each antenna repair, and gives their weak drivers a stronger size,
-  or a buffer where the driver's inputs are slow. Its one round took 76
-  nets; four nets that it had not taken went over after its reroute:
-  ``sram_c_addr0[7]``, a scan flop's output over 329 um, ``_11517_``
-  (nand2_2, 272 um), and two short nets behind a nor2_1 and an o21ai_0. A second round took them, but
-  its reroute started from over 2,000 router markers and had not converged
-  after an hour (route-22). The ECO rounds run at the base's period as a
-  last stage left 6 pins on 2 nets of the congested spot in the central
-  channel (route-24, a probe). Earlier attempts at global route (grt-1) and
-  after the post-route stage (route-18, route-20) are recorded and were not
-  kept.
-- The clock insertion delay at ss has 0.074 ns left to the 3.5 ns limit
-  (route-23; 0.096 ns in route-21). What moved the latest sink by 22 ps
-  was not traced.
-- The router's markers of the route stage gather at the south-west corner
-  of SRAM a (17 of 19 in route-16); the post-route reroute clears them, but
-  the spot is the same run after run. A second spot in the central channel
-  near (1,000, 615) um held route-21's last marker, eco-5's six after
-  round 1 and eco-6's one after round 1; round 2 cleared each time.
+- Clock slew at tt (signoff-19, fail): 151.3 ps against 150 ps at the 8
+  flops of clock gate `_44420__copy_5` (an `sdlclkp_4`), whose clock input
+  comes from `clock_pix_branch_buffer_47` (a `clkbuf_16`) with 147.5 ps at
+  tt; signoff-15 gave 142.7 ps on route-23. Both revisions share the tree, so the
+  ECO revision fails it too.
+- Clock skew at ss, own check (route-27, fail): 0.739 ns against 0.6 ns,
+  from `u_video_in.period_count[2]` at 3.057 ns to `sram_a_wdata0[0]` at
+  3.797 ns after the ideal edge. Only 12 sinks lie more than 0.6 ns before
+  the latest: 8 on `clock_pix_leaf_buffer_42`, 2 on
+  `clock_pix_leaf_buffer_41` and 2 behind clock gate `_44470__copy_3`
+  (a timing session on the final database, route-27's record). The clock
+  trim stage lowers the latest sink to its target and does not raise the
+  earliest; the global-route stage's estimate already gave a spread of
+  0.731 ns. route-23's check gave 0.508 ns.
+- Slew (signoff-19, open under its pending row): 65 pins over 0.75 ns at
+  ss, none at tt or ff. 23 are the junction buffers' inputs on the
+  pix_clk root net (0.76 ns: the root's `clkbuf_16` drives 24 junction
+  buffers over 0.47 pF), which the slew stage leaves to the clock-tree
+  stages; 23 are on `net14954`, a `buf_16` over 936 um that the slew stage
+  lifted to met3 and met4 and its antenna rounds then loaded with diodes;
+  19 are on 7 data nets, the worst `sram_a_wdata0[3]` at 1.113 ns at SRAM
+  A's input buffer. The slew stage took 185 nets in its one round and left
+  6 router markers, which sign-off does not find (route-27).
 - The die area and starting utilization miss the 44% outline (outline-1 to
   outline-3). The SRAMs block met1 to met3 over their area, so the nets
   between vertical channels can cross a macro row only in the central
   channel and the corridors; the best of three floorplans still overflowed
   by 26,122 edges.
-- The ECO revision rests on route-23, which keeps the base's open items.
+- The ECO revision rests on route-27, which keeps the base's open items.
 - Mutants survive that no test can catch (function-1): the redundant
   `~frame_error` term of the block engine's `frame_clean`, a first-word wait
   cleared by an abort, and the previous width loaded while the engine clock
@@ -226,37 +207,21 @@ core of 2,519.9 x 1,574.9 um.
 - Coverage leaves one branch unreached, the wait branch of the block
   engine's flush wait, which only `flush_done` can leave.
 - The nine testbench runs take 41.8 s together on 711d9b7 (bench-4), over
-  the 40 s asked; 42 s on the frozen RTL (function-1) and 50 s in
-  signoff-15's bench, run again one test after another while a routing run
-  was going on, 35 s of it in the two longest runs (workload and line1406).
-  The speed of this machine varies. This is a miss.
+  the 40 s asked, and 42 s in signoff-19's bench. The speed of this
+  machine varies. This is a miss.
 - The bench runs `PYRAMID_LEVELS = 3` only; the stream-error cases of
   bench-4 were not run at two levels.
-- route-27, the layout of 711d9b7, was in its slew stage when this
-  list was written; the rest of that stage, its final database, views, timing models,
-  ECO rounds and both sign-off runs remain to be made, and the README, the
-  integration manual and `handoff/` still give route-23's and eco-6's.
-  Its detailed route left 108 router markers and its antenna stage 65, as
-  route-26's did, more than route-16's 57 and 19, in two spots: the
-  north-east corner of SRAM P4, where the channel between SRAMs P4 and P6
-  opens into the central channel, at about (1,970, 706) um, and the mouth
-  of the channel between SRAMs A and B at about (495, 880) um. route-26's
-  post-route stage left 21 at the south-west corner of SRAM A, which its
-  clock trim stage cleared.
-- route-26's slew stage took 185 nets in its one round (route-23's took
-  76), the worst at 1.20 ns on the stage's input extraction, and ran 5 h
-  40 min. Each of its six reroutes of the 7 nets that its last 6 router
-  markers named took 25 to 55 minutes and ended with 6 markers or more;
-  the stage left 9 router markers and no antenna violation. Since 99a1be6
-  the stage stops retrying a set of nets once a retry of them leaves as
-  many markers as it found. route-27's slew stage is the first to run
-  that rule, and its figures are not known yet.
-- The post-route stage of route-26 took 4 h 42 min on 14 threads. Each of
-  its three reroutes (after the repairs and after each antenna round)
-  starts again from the router's first pass, and their last passes spend
-  their time in a few routing windows at the marker spots; the second
-  antenna round's reroute kept the same 21 markers through its last 26
-  passes. route-27's post-route stage gave the same report in 3 h 42 min.
-- Placement now takes about 43 minutes at four threads (15 before
-  335d197): the placer's timing-driven repairs are undone, and
-  repair_design then buffers the whole netlist (place-7).
+- The router's markers gather in the same spots run after run: after the
+  route and antenna stages at the north-east corner of SRAM P4, at about
+  (1,970, 706) um, and at the mouth of the channel between SRAMs A and B,
+  at about (495, 880) um; after the post-route stage at the south-west
+  corner of SRAM A, where the clock trim stage's reroute clears them
+  (route-26, route-27).
+- The post-route stage takes 3 h 42 min on 14 threads and the slew stage
+  3 h 05 min (route-27), so a layout from synthesis takes about nine and a half hours,
+  more than one working session. Each reroute starts again from the
+  router's first pass, and the passes at the end of a reroute that keep
+  the same markers take one and a half to four minutes each.
+- Placement takes about 40 minutes at four threads: the placer's
+  timing-driven repairs are undone, and repair_design then buffers the
+  whole netlist (place-7).
