@@ -27,7 +27,10 @@ Verdicts:
   found no bench figures); open: electrical.
 - signoff-19: SIGNOFF FAIL, 26 checks passed; failed: clocks; open:
   electrical and goals.
-- signoff-21: SIGNOFF21_VERDICT
+- signoff-21: SIGNOFF FAIL, 27 checks passed; failed: clocks; open:
+  electrical, under the renewed row, and goals. Its record check passes on
+  the 17 figures that signoff-19 wrote, and every other check gives
+  signoff-19's verdict and figures. 34 minutes on 6 cores.
 
 Failed and open checks of signoff-19:
 

@@ -61,7 +61,7 @@ Base revision, 86 MHz:
 | global route overflow | none | 0 | route-27 |
 | setup after global route, 10.56 ns (DR7) | WNS at least 0 | -0.144 ns at ss (+0.923 at 11.627 ns), left to the post-route repair, which ends at -0.331 ns on the extraction; -0.244 ns after the clock trim stage | route-27 |
 | detailed route | no violation | 108 router markers after the route stage, 65 after the antenna stage, 21 after the post-route stage, 0 after the clock trim stage, 6 after the slew stage; 0 routing and DRC violations in sign-off | route-27, signoff-19 |
-| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: clocks; open: electrical, goals | signoff-19 |
+| sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, the record check among them; failed: clocks; open: electrical, goals (signoff-19 renewed the record) | signoff-21 |
 | setup after extraction, 11.627 ns | WNS at least 0 in both modes at every corner | func: ss +0.894, tt +4.444, ff +4.650 ns; shift: ss +7.937, tt +9.386, ff +9.993 ns; TNS 0 | signoff-19 |
 | hold after extraction | WNS at least 0 | func: ss +0.180, tt +0.116, ff +0.056 ns; shift: ss +0.334, tt +0.124, ff +0.056 ns; TNS 0 | signoff-19 |
 | release bars (`--release`) | SIGNOFF PASS | not run on route-27 and eco-7 | - |
