@@ -221,11 +221,12 @@ case showed after the layout; each case fails on the RTL before its fix.
        arrival at the ``pix_clk`` pin after the modeled outside driver, and
        the check measures it so.
      - Own clock check, run clock-1 on route-6: ss 3.436, tt 1.904,
-       ff 1.226 ns. On route-16's final database: ss 3.550 ns (over the
-       limit; skew 0.572 ns), tt 1.964 ns, ff 1.264 ns. The ss miss is
-       open: the clock guides on met3 and met4 (route-16) and the
-       post-route rebalance took it down from route-14's 3.913 ns, and
-       the rest is the load on the tree's upper buffers.
+       ff 1.226 ns. On route-27's final database: ss 3.404 ns, tt
+       1.859 ns, ff 1.195 ns, within the 3.5 ns limit at every corner;
+       the skew at ss, 0.739 ns against 0.6 ns, is open: 12 sinks on two
+       leaf buffers and one clock gate lie more than 0.6 ns before the
+       latest, and the clock trim stage lowers only the latest sink
+       (route-27).
    * - DR18
      - The pending row ``cells_limit`` treated the locked ceiling of 72,000
        cells as a miss, while it is twice the estimate and the design is
